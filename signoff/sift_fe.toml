@@ -5,8 +5,17 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final/6_final.odb"
-gds = "build/flow/final/6_final.gds"
+odb = "build/back/final/sift_fe.odb"
+def = "build/back/final/sift_fe.def"
+gds = "build/back/final/sift_fe.gds"
+
+# Each rail is fed at its six TopMetal1 pins, three on the north edge and three on the south edge, where the
+# chip's TopMetal2 straps land. The points are the pins' centres, as the power grid stage places them.
+[power]
+sources.VDD = [["TopMetal1", 323.42, 5.0], ["TopMetal1", 1023.42, 5.0], ["TopMetal1", 1723.42, 5.0],
+               ["TopMetal1", 323.42, 3094.6], ["TopMetal1", 1023.42, 3094.6], ["TopMetal1", 1723.42, 3094.6]]
+sources.VSS = [["TopMetal1", 348.42, 5.0], ["TopMetal1", 1048.42, 5.0], ["TopMetal1", 1748.42, 5.0],
+               ["TopMetal1", 348.42, 3094.6], ["TopMetal1", 1048.42, 3094.6], ["TopMetal1", 1748.42, 3094.6]]
 
 # The kit's Liberty; the flow platform's copy states A_DOUT's load limit in the wrong unit
 [[macro]]
@@ -41,3 +50,79 @@ reason = "scan flops and chains are inserted by the flow after synthesis; functi
 [[timing.port]]
 name = ["trst_n"]
 input_pct = [0.0, 50.0]
+
+# Lockup latches where a scan chain passes from one clock domain to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stage puts a lockup latch wherever a chain changes clock domain"
+
+# Bits that read as zero in every register and record
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "these bits are zero in every register, the ID value 0x53464501 included"
+
+[[allow]]
+what = "constant_output"
+names = ["kp_tdata[48]"]
+reason = "bit 48 is the top bit of y in a keypoint record and zero in an end-of-frame record; y stays below 1024 because the frame height is at most 800"
+
+# Address and data bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies on these bits"
+
+# Resets
+# In capture mode test_mode bypasses the reset synchronizers, so the tester drives every flop's reset from the pin
+# and holds it inactive while the capture clock pulses.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers in capture; the tester holds both resets inactive during capture pulses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_release.meta", "u_core_reset.u_release.q"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["preset_n"]
+to = ["u_apb_regs.u_reset_sync.u_release.meta", "u_apb_regs.u_reset_sync.u_release.q"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, release through the pclk reset synchronizer"
+
+# Handshake bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req", "u_config.commit_ack", "u_config.status_toggle", "u_bist.done", "u_tap.bist_start_req"]
+reason = "single-bit levels and toggles of the commit, status and BIST handshakes, each through a two-stage synchronizer"
+
+# Words held still while a synchronized handshake bit loads them
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.shadow_width", "u_apb_regs.shadow_height", "u_apb_regs.shadow_contrast"]
+to = ["u_config.active_width", "u_config.active_height", "u_config.active_contrast"]
+reason = "the shadow registers hold still from the commit request until its acknowledge, and the clk side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_frame_count", "u_config.status_kp_count", "u_config.status_drop_count", "u_config.status_error_count"]
+to = ["u_apb_regs.frame_count", "u_apb_regs.kp_count", "u_apb_regs.drop_count", "u_apb_regs.error_count"]
+reason = "the status words change only with the status toggle, and the pclk side copies them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.pass", "u_ring_mem_*.fail", "u_ring_mem_*.fail_addr", "u_dog_mem_*.fail", "u_dog_mem_*.fail_addr", "u_grad_mem_*.fail", "u_grad_mem_*.fail_addr"]
+to = ["u_tap.dr"]
+reason = "the results hold still once BIST is done, and the TAP captures them only behind the synchronized done"

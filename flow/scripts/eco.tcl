@@ -29,6 +29,17 @@ set input $::env(ECO_INPUT)
 if {$step eq "write"} {
     # Write the final views
     open_stage $input
+
+    # Rename nets that take a port's name without being its net
+    # Verilog reads such a net as the port itself, which would join its driver to the port ahead of the port buffer.
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set other [$block findNet [$bterm getName]]
+        if {$other ne "NULL" && $other ne [$bterm getNet]} {
+            $other rename "[$bterm getName]_inner"
+            puts "sift_fe: renamed the net [$bterm getName], which is not the port's own net, to [$bterm getName]_inner"
+        }
+    }
     save_stage $back_dir/final/sift_fe.odb
     write_def $back_dir/final/sift_fe.def
     write_verilog $back_dir/final/sift_fe.v
