@@ -4,6 +4,8 @@ BACK_BUILD := build/back
 BACK_FINAL := $(BACK_BUILD)/final
 BACK_THREADS ?= 4
 BACK_ROUTE_THREADS ?= 8
+# Overflow that a pass may take on to detailed routing; 0 unless a run record states otherwise
+GRT_ACCEPT_OVERFLOW ?= 0
 BACK_OPENROAD = openroad -no_splash -no_init -threads $(BACK_THREADS) -exit
 BACK_COMMON = $(FLOW_COMMON) flow/scripts/back_common.tcl
 
@@ -41,9 +43,12 @@ $(BACK_BUILD)/7_repair.odb: $(BACK_BUILD)/7_3_shift.odb flow-force
 
 # Global route
 global-route: $(BACK_BUILD)/8_grt.odb
-$(BACK_BUILD)/8_grt.odb: $(BACK_BUILD)/7_repair.odb flow-force
+$(BACK_BUILD)/8_1_grt.odb: $(BACK_BUILD)/7_repair.odb flow-force
 	@$(FLOW_STAMP) global_route $@ $< $(BACK_COMMON) flow/scripts/global_route.tcl -- \
-	  $(BACK_OPENROAD) flow/scripts/global_route.tcl
+	  env GRT_STEP=route $(BACK_OPENROAD) flow/scripts/global_route.tcl
+$(BACK_BUILD)/8_grt.odb: $(BACK_BUILD)/8_1_grt.odb flow-force
+	@$(FLOW_STAMP) global_route_repair $@ $< $(BACK_BUILD)/reports/grt_congestion.rpt $(BACK_COMMON) flow/scripts/global_route.tcl -- \
+	  env GRT_STEP=repair GRT_ACCEPT_OVERFLOW=$(GRT_ACCEPT_OVERFLOW) $(BACK_OPENROAD) flow/scripts/global_route.tcl
 
 # Detailed route
 detail-route: $(BACK_BUILD)/9_route.odb

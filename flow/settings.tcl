@@ -21,8 +21,8 @@ set remove_synthesis_buffers 1
 # Each column is listed north to south. The first six form pairs across a channel, the seventh faces the south channel.
 set macro_size {784.48 336.46}
 set column_channel 60.0
-set pair_channel 110.0
-set south_channel 110.0
+set pair_channel 175.0
+set south_channel 100.0
 set macro_halo 10.0
 set east_gap $macro_halo
 set row_min_width 20.0
@@ -73,8 +73,8 @@ set metal5_width 2.5
 set metal5_rows 6
 set topmetal1_width 10.0
 set topmetal1_pitch 50.0
-set sram_metal5_width 4.0
-set sram_metal5_pitch 20.0
+set sram_metal5_width 3.0
+set sram_metal5_pitch 40.0
 set supply_pins_per_edge 3
 set supply_pin_length 10.0
 
@@ -85,3 +85,5 @@ set scan_stitch_tcl ""
 # Stage databases
 set build_dir build/flow
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set west_band_width 60.0
+set west_band_density 25

@@ -126,3 +126,17 @@ scheme = "qualified"
 from = ["u_bist.pass", "u_ring_mem_*.fail", "u_ring_mem_*.fail_addr", "u_dog_mem_*.fail", "u_dog_mem_*.fail_addr", "u_grad_mem_*.fail", "u_grad_mem_*.fail_addr"]
 to = ["u_tap.dr"]
 reason = "the results hold still once BIST is done, and the TAP captures them only behind the synchronized done"
+
+# Registers without a partner of the same name in the netlist
+# Flat synthesis merges registers that load the same value (test_q[0] and pick[0], for one), drops bits that
+# never change (the low bits of write_base) and names some output registers after their ports. The check pairs
+# what these registers feed over its random runs.
+[[retimed]]
+registers = ["u_datapath.dog_valid", "u_datapath.dog_first", "u_datapath.lead_first", "u_datapath.lead_valid",
+             "u_datapath.u_hfilter.first_q", "u_datapath.u_hfilter.in_first", "u_datapath.u_hfilter.in_valid",
+             "u_datapath.u_hfilter.first_delay", "u_datapath.u_hfilter.valid_delay", "u_datapath.u_vfilter.near_q",
+             "u_datapath.u_dog.lead_phase", "u_datapath.u_dog.write_base",
+             "u_datapath.u_extremum.pick", "u_datapath.u_extremum.test_q", "u_datapath.u_extremum.trace_q", "cand_octave",
+             "u_keypoint.in_value0", "u_keypoint.u_kp_out.entry_last", "u_keypoint.u_grad_ring.split_row",
+             "u_keypoint.u_grad_ring.split_word", "u_bist.addr_1", "apb_pready", "apb_prdata[30]", "kp_tlast"]
+reason = "flat synthesis merges equal registers and drops constant bits, so these registers have no partner by name in the netlist"

@@ -1,54 +1,84 @@
 # sift_fe global route
 
 source flow/scripts/back_common.tcl
-open_back_stage $back_dir/7_repair.odb func 1
-set block [ord::get_db_block]
+set step $::env(GRT_STEP)
 file mkdir $back_reports
 
-# Layers and their headroom
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# Count the overflow in a congestion report
+proc report_overflow {report} {
+    set total 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {overflow:(\d+)} $line -> overflow]} {
+            incr total $overflow
+        }
+    }
+    close $file
+    return $total
 }
 
-# Route
-pin_access
-global_route -congestion_report_file $back_reports/grt_congestion.rpt -allow_congestion -verbose
-
-# Stop on overflow
-# The router is allowed to finish so that the congestion report is written, and the stage fails on any overflow.
-if {[file size $back_reports/grt_congestion.rpt] > 0} {
-    save_stage $back_dir/8_grt_congested.odb
-    error "sift_fe: global route left overflow, see $back_reports/grt_congestion.rpt"
-}
-puts "sift_fe: global route has no overflow"
-
-# Time on the routes
-estimate_parasitics -global_routing
-report_stage_figures "global route" func
-
-# Repair what the routes broke
-# Cells that repair adds or moves are routed again incrementally. repair_design is left to the placement
-# estimate, because on global-route parasitics it ran for over 20 minutes without finishing a pass.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $back_reports/grt_congestion_repair.rpt
-if {[file size $back_reports/grt_congestion_repair.rpt] > 0} {
-    error "sift_fe: incremental global route left overflow, see $back_reports/grt_congestion_repair.rpt"
+# Stop on more overflow than a pass accepts
+# GRT_ACCEPT_OVERFLOW is 0 unless a pass is let on to detailed routing with a known overflow, which its run
+# record then states.
+proc require_overflow {report} {
+    set accepted [expr {[info exists ::env(GRT_ACCEPT_OVERFLOW)] ? $::env(GRT_ACCEPT_OVERFLOW) : 0}]
+    set overflow [report_overflow $report]
+    if {$overflow > $accepted} {
+        error "sift_fe: global route left $overflow overflow, $accepted accepted, see $report"
+    }
+    if {$overflow > 0} {
+        puts "sift_fe: global route left $overflow overflow, accepted for this pass (GRT_ACCEPT_OVERFLOW $accepted)"
+    } else {
+        puts "sift_fe: global route has no overflow"
+    }
 }
 
-# Protect the gates from antennas
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $back_reports/grt_antennas.rpt
+if {$step eq "route"} {
+    open_back_stage $back_dir/7_repair.odb func 1
 
-# Report and save
-global_connect
-require_supplies
-estimate_parasitics -global_routing
-report_stage_figures "global route repaired" func
-report_checks -scenes slow -path_delay max -group_path_count 20 -format end > $back_reports/grt_setup.rpt
-report_checks -scenes fast -path_delay min -group_path_count 20 -format end > $back_reports/grt_hold.rpt
-save_stage $back_dir/8_grt.odb
+    # Layers and their headroom
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    # Route
+    # The router is allowed to finish, so that the congestion report is written. The next step judges it.
+    pin_access
+    global_route -congestion_report_file $back_reports/grt_congestion.rpt -allow_congestion -verbose
+    puts "sift_fe: global route overflow [report_overflow $back_reports/grt_congestion.rpt]"
+    save_stage $back_dir/8_1_grt.odb
+} elseif {$step eq "repair"} {
+    require_overflow $back_reports/grt_congestion.rpt
+    open_back_stage $back_dir/8_1_grt.odb func 1
+
+    # Time on the routes
+    estimate_parasitics -global_routing
+    report_stage_figures "global route" func
+
+    # Repair what the routes broke
+    # Cells that repair adds or moves are routed again incrementally. repair_design is left to the placement
+    # estimate, because on global-route parasitics it ran for over 20 minutes without finishing a pass.
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $back_reports/grt_congestion_repair.rpt
+    require_overflow $back_reports/grt_congestion_repair.rpt
+
+    # Protect the gates from antennas
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    check_antennas -report_file $back_reports/grt_antennas.rpt
+
+    # Report and save
+    global_connect
+    require_supplies
+    estimate_parasitics -global_routing
+    report_stage_figures "global route repaired" func
+    report_checks -scenes slow -path_delay max -group_path_count 20 -format end > $back_reports/grt_setup.rpt
+    report_checks -scenes fast -path_delay min -group_path_count 20 -format end > $back_reports/grt_hold.rpt
+    save_stage $back_dir/8_grt.odb
+} else {
+    error "sift_fe: GRT_STEP must be route or repair, not $step"
+}
