@@ -20,8 +20,8 @@ set remove_synthesis_buffers 1
 # Floorplan: macro columns
 # Each column is listed north to south. The first six form pairs across a channel, the seventh faces the south channel.
 set macro_size {784.48 336.46}
-set column_channel 60.0
-set pair_channel 160.0
+set column_channel 100.0
+set pair_channel 175.0
 set south_channel 100.0
 set macro_halo 10.0
 set east_gap $macro_halo
@@ -85,5 +85,3 @@ set scan_stitch_tcl ""
 # Stage databases
 set build_dir build/flow
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set west_band_width 0.0
-set west_band_density 25

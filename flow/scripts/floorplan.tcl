@@ -108,12 +108,6 @@ foreach column [list $west_column $east_column] {
 # Row pieces narrower than row_min_width would reach no TopMetal1 strap, so they go too.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Thin the cells west of the west column
-if {$west_band_width > 0} {
-    set band_x1 [expr {$x_west - $macro_halo}]
-    create_blockage -region [list [expr {$band_x1 - $west_band_width}] $core_y0 $band_x1 $core_y1] -max_density $west_band_density
-}
-
 # West pins, north to south
 # They are spread evenly over the west edge beside the logic strip, on Metal3 tracks.
 set west [expand_pins $west_pins]

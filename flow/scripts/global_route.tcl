@@ -5,8 +5,13 @@ set step $::env(GRT_STEP)
 file mkdir $back_reports
 
 # Count the overflow in a congestion report
+# The router writes the report only when some routing cell overflows, and each step removes the old one first,
+# so a missing report means no overflow.
 proc report_overflow {report} {
     set total 0
+    if {![file exists $report]} {
+        return 0
+    }
     set file [open $report]
     foreach line [split [read $file] \n] {
         if {[regexp {overflow:(\d+)} $line -> overflow]} {
@@ -45,8 +50,12 @@ if {$step eq "route"} {
     # Route
     # The router is allowed to finish, so that the congestion report is written. The next step judges it.
     pin_access
+    file delete $back_reports/grt_congestion.rpt
     global_route -congestion_report_file $back_reports/grt_congestion.rpt -allow_congestion -verbose
     puts "sift_fe: global route overflow [report_overflow $back_reports/grt_congestion.rpt]"
+    if {![file exists $back_reports/grt_congestion.rpt]} {
+        close [open $back_reports/grt_congestion.rpt w]
+    }
     save_stage $back_dir/8_1_grt.odb
 } elseif {$step eq "repair"} {
     require_overflow $back_reports/grt_congestion.rpt
@@ -60,6 +69,7 @@ if {$step eq "route"} {
     # Cells that repair adds or moves are routed again incrementally. repair_design is left to the placement
     # estimate, because on global-route parasitics it ran for over 20 minutes without finishing a pass.
     global_route -start_incremental
+    file delete $back_reports/grt_congestion_repair.rpt
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
