@@ -186,3 +186,22 @@ Implementation findings
      - Open. The stronger kernels or a different base scale that would close the gaps have not
        been tried; the gaps are listed here and in the verification document.
      - None yet: no test checks the gaps
+   * - D4
+     - With 110 um pair channels, a 60 um column channel and the SRAM grid's Metal5 straps taking
+       45% of the only horizontal layer over the macros, global routing of the final outline
+       leaves 2,587 overflow at the channel mouths. With 160 um pair channels it falls to 17, but
+       the router then sends nets between channel rows up to 2 mm round the macros, and setup at
+       global route reads -7.4 ns.
+     - high
+     - Pair channels of 175 um, a column channel of 100 um and Metal5 straps of 3 um every 40 um
+       over the macros, within the same outline.
+     - Runs 08 to 10 (global-route overflow and setup at global route)
+   * - D5
+     - The BIST engine sends two 64-bit words (write data and expected data) to all fourteen
+       wrappers. These 128 nets join every channel row and are among the most frequent nets in
+       the overflowed routing cells over the macros.
+     - medium
+     - Open. Sending a 2-bit kind and a 6-bit index and expanding the words in each wrapper cuts
+       them to 16 nets. The change passes the bench, coverage and mutants but is not in the
+       frozen RTL.
+     - Run 09 (congestion report)

@@ -467,6 +467,15 @@ A logic strip of about 280 um runs down the west side, next to the pins.
    * - East
      - grad0 and grad1, grad2 and grad3, grad4 and grad5, dog3
 
+The final outline, set at RTL freeze from the measured cell area at 53% utilization, is 2071.20 um
+wide by 3099.60 um tall. Its channels were then sized for routing rather than for cells. Each pair
+channel is 175 um tall, because it carries the pins of four macros and the wires that every wrapper
+shares, and the column channel is 100 um wide, because nets that join channels on different rows
+can only run north and south there or in the logic strip. The south channel is 100 um, the logic
+strip keeps the rest of the width (371.52 um), and a strip of about 19 um is left along the north
+edge. The SRAM grid's Metal5 straps are 3 um wide every 40 um, which leaves most of Metal5 over the
+macros to signals.
+
 Each macro's input registers and read-data register sit in its channel. The orientation engine
 sits in the logic strip at mid-height, beside the kp_* pins that it feeds. Signals route on Metal2
 to TopMetal1. The grid has Metal1 rails, Metal5 straps and TopMetal1 straps running north to south,

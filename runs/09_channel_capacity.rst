@@ -58,8 +58,8 @@ supply stripes and TopMetal1 loses 40% to the grid. The full stage's 50 passes m
 into the column channel and the logic strip. The band did not help, and it cost timing, because it
 pushed the wrappers' neighbours away from the channel mouths.
 
-Floorplan A was taken: its 17 overflow lie one to a routing cell at the west edge of the macros
-(x 400 to 560 um) near the middle and south pair channels, and its repair meets setup and hold in
+Floorplan A looked best: its 17 overflow lie one to a routing cell at the west edge of the macros
+(x 400 to 560 um) near the middle and south pair channels, and its repair met setup and hold in
 every mode at the placement estimate.
 
 .. code-block:: text
@@ -71,9 +71,23 @@ every mode at the placement estimate.
    TopMetal1         201201         43176           21.46%             0 /  0 /  0
    Total          3388057       1284920           37.92%             2 /  2 / 17
 
-This first pass goes on to detailed routing with those 17 overflow accepted by
-GRT_ACCEPT_OVERFLOW = 17, which the routing stage prints. The stage still stops on any overflow
-by default.
+With 17 overflow accepted (GRT_ACCEPT_OVERFLOW = 17), the repair step on the global routes then
+read func setup at -7.421 ns and hold at -1.956 ns (2,548 endpoints):
+
+.. code-block:: text
+
+   sift_fe: global route func mode: setup WNS -7.421 ns, TNS -1433.24 ns at slow, hold WNS -1.956 ns at fast
+
+The worst path runs from the BIST engine's expected word into u_grad_mem_2's compare, whose
+xnor2_1 drives 0.54 pF (0.15 pF at the placement estimate) with a 6.96 ns slew. That net's driver
+sits in the column channel at (1255, 2096) um and its loads in the north pair channel at
+(1514, 2671) um, and its route runs west along the middle channel to x 382 um, north through the
+logic strip and back east. The 50 passes had cleared the overflow over the macros by moving the
+routes between channel rows into the 60 um column channel and the logic strip, and once those were
+full, into long detours. Clock nets took such detours too, which moved leaf arrivals by over 1 ns.
+The step then stopped on a congestion report that the incremental route had not written, since it
+found no overflow (fc291dd takes a missing report as none). The column channel's vertical capacity, not the pair channels, limits this
+floorplan (run 10).
 
 Side effects
 ------------

@@ -8,6 +8,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 07_repair_by_mode,fa7089f,2026-12-20,repair,0.048,0.00,0.050,,,1387281,61.4,flow then capture shift func; hold cells 29197 um2 (2.1%); capture/shift setup -1.483 on preset_n to apb_pready (constraint)
 08_back_end_at_freeze,60aee67,2026-12-20,repair,0.065,0.00,0.050,,,1383720,61.2,frozen RTL 3883835 on the 1.5:1 outline; 715-716 flop chains; clk mean 4.07/1.91 ns; macro lead 1.91/0.82 ns minimum; hold cells 2825 um2 (0.2%)
 08_back_end_at_freeze,694433d,2026-12-20,global_route,,,,2587,,1383720,61.2,no layer derated; 50 extra passes; overflow in the channel mouths at the west edge of the macros; stage stopped
-09_channel_capacity_A,6e9654c,2026-12-21,global_route,0.052,0.00,0.050,17,,1371621,60.6,pair channels 160 um; south 100 um; SRAM Metal5 3 um every 40 um; WNS and hold are after repair at the placement estimate; overflow after 50 passes; taken
+09_channel_capacity_A,6e9654c,2026-12-21,global_route,-7.421,-1433.24,-1.956,17,,1371621,60.6,pair channels 160 um; south 100 um; SRAM Metal5 3 um every 40 um; overflow after 50 passes; timing on the global routes (after repair at the placement estimate +0.052 setup and +0.050 hold); detours between channel rows
 09_channel_capacity_B,788b955,2026-12-21,repair,-0.135,-0.50,0.050,,,1383709,61.1,settings not committed: as A with a 60 um band at 25% density west of the macros; 50 passes not awaited
 09_channel_capacity_C,6e443ec,2026-12-21,global_route,-0.778,-5.43,0.051,57,,1375776,60.8,pair channels 175 um with the band; overflow after 50 passes
