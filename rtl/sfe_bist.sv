@@ -1,6 +1,11 @@
 // Memory BIST controller
 
-module sfe_bist (
+module sfe_bist
+  import sfe_pkg::BIST_ZEROS;
+  import sfe_pkg::BIST_ONES;
+  import sfe_pkg::BIST_WALK;
+  import sfe_pkg::BIST_CODE;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start_req,
@@ -11,9 +16,11 @@ module sfe_bist (
   output logic         bist_en,
   output logic         bist_we,
   output logic [9:0]   bist_addr,
-  output logic [63:0]  bist_wdata,
+  output logic [1:0]   bist_kind,
+  output logic [5:0]   bist_index,
   output logic         cmp_en,
-  output logic [63:0]  cmp_expect,
+  output logic [1:0]   cmp_kind,
+  output logic [5:0]   cmp_index,
   output logic [9:0]   cmp_addr,
   output logic         cmp_clear,
 
@@ -36,28 +43,11 @@ module sfe_bist (
     DRAIN
   } state_t;
 
-  // Data patterns
-  localparam logic [1:0] ZEROS = 2'd0;
-  localparam logic [1:0] ONES = 2'd1;
-  localparam logic [1:0] WALK = 2'd2;
-  localparam logic [1:0] CODE = 2'd3;
-
   // Functional pass steps
   localparam logic [1:0] WALK_WRITE = 2'd0;
   localparam logic [1:0] WALK_READ = 2'd1;
   localparam logic [1:0] CODE_WRITE = 2'd2;
   localparam logic [1:0] CODE_READ = 2'd3;
-
-  function automatic logic [63:0] pattern(input logic [1:0] kind, input logic [5:0] index);
-    logic [63:0] word;
-    case (kind)
-      ZEROS: word = '0;
-      ONES: word = '1;
-      WALK: word = 64'd1 << index;
-      default: word = {16{index[3:0]}};
-    endcase
-    return word;
-  endfunction
 
   state_t     state;
   logic [2:0] count;
@@ -143,18 +133,18 @@ module sfe_bist (
     op_en = 1'b0;
     op_we = 1'b0;
     op_addr = '0;
-    op_kind = ZEROS;
+    op_kind = BIST_ZEROS;
     op_index = index;
     if (state == MARCH) begin
       op_en = 1'b1;
       op_we = !march_read;
       op_addr = address;
-      op_kind = march_fill ? ONES : ZEROS;
+      op_kind = march_fill ? BIST_ONES : BIST_ZEROS;
     end else if (state == FUNC) begin
       op_en = 1'b1;
       op_we = step == WALK_WRITE || step == CODE_WRITE;
       op_addr = code_step ? code_address : {4'd0, index};
-      op_kind = code_step ? CODE : WALK;
+      op_kind = code_step ? BIST_CODE : BIST_WALK;
     end
   end
 
@@ -295,12 +285,14 @@ module sfe_bist (
       bist_en <= 1'b0;
       bist_we <= 1'b0;
       bist_addr <= '0;
-      bist_wdata <= '0;
+      bist_kind <= BIST_ZEROS;
+      bist_index <= '0;
     end else begin
       bist_en <= op_en;
       bist_we <= op_we;
       bist_addr <= op_addr;
-      bist_wdata <= pattern(op_kind, op_index);
+      bist_kind <= op_kind;
+      bist_index <= op_index;
     end
   end
 
@@ -309,19 +301,20 @@ module sfe_bist (
     if (!rst_n) begin
       read_1 <= 1'b0;
       addr_1 <= '0;
-      kind_1 <= ZEROS;
+      kind_1 <= BIST_ZEROS;
       index_1 <= '0;
       read_2 <= 1'b0;
       addr_2 <= '0;
-      kind_2 <= ZEROS;
+      kind_2 <= BIST_ZEROS;
       index_2 <= '0;
       read_3 <= 1'b0;
       addr_3 <= '0;
-      kind_3 <= ZEROS;
+      kind_3 <= BIST_ZEROS;
       index_3 <= '0;
       cmp_en <= 1'b0;
       cmp_addr <= '0;
-      cmp_expect <= '0;
+      cmp_kind <= BIST_ZEROS;
+      cmp_index <= '0;
     end else begin
       read_1 <= op_en & ~op_we;
       addr_1 <= op_addr;
@@ -337,7 +330,8 @@ module sfe_bist (
       index_3 <= index_2;
       cmp_en <= read_3;
       cmp_addr <= addr_3;
-      cmp_expect <= pattern(kind_3, index_3);
+      cmp_kind <= kind_3;
+      cmp_index <= index_3;
     end
   end
 

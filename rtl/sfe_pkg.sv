@@ -61,6 +61,26 @@ package sfe_pkg;
   localparam int QUEUE_DEPTH_2 = 8;
   localparam int QUEUE_DEPTH_3 = 8;
 
+  // BIST data kinds
+  localparam logic [1:0] BIST_ZEROS = 2'd0;
+  localparam logic [1:0] BIST_ONES = 2'd1;
+  localparam logic [1:0] BIST_WALK = 2'd2;
+  localparam logic [1:0] BIST_CODE = 2'd3;
+
+  // BIST data word of a kind and index
+  // The engine sends only the kind and index, and each SRAM wrapper expands them here, to avoid
+  // routing two 64-bit words to all fourteen macros.
+  function automatic logic [63:0] bist_pattern(input logic [1:0] kind, input logic [5:0] index);
+    logic [63:0] word;
+    case (kind)
+      BIST_ZEROS: word = '0;
+      BIST_ONES: word = '1;
+      BIST_WALK: word = 64'd1 << index;
+      default: word = {16{index[3:0]}};
+    endcase
+    return word;
+  endfunction
+
   // Gaussian dot product with rounding from the center and the folded pairs x[+i] + x[-i], as
   // canonical signed digits. The arithmetic is modular, so signed inputs work when sign-extended.
   function automatic logic [23:0] gauss_sum(input int level, input logic [23:0] round,

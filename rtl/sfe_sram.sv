@@ -1,6 +1,8 @@
 // SRAM macro wrapper
 
-module sfe_sram (
+module sfe_sram
+  import sfe_pkg::bist_pattern;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -16,14 +18,19 @@ module sfe_sram (
   input  logic        bist_en,
   input  logic        bist_we,
   input  logic [9:0]  bist_addr,
-  input  logic [63:0] bist_wdata,
+  input  logic [1:0]  bist_kind,
+  input  logic [5:0]  bist_index,
   input  logic        cmp_en,
-  input  logic [63:0] cmp_expect,
+  input  logic [1:0]  cmp_kind,
+  input  logic [5:0]  cmp_index,
   input  logic [9:0]  cmp_addr,
   input  logic        cmp_clear,
   output logic        fail,
   output logic [9:0]  fail_addr
 );
+
+  logic [63:0] bist_wdata;
+  logic [63:0] cmp_expect;
 
   logic        port_en;
   logic        port_we;
@@ -52,6 +59,10 @@ module sfe_sram (
   logic [63:0] observe;
   logic        rdata_load;
   logic        mismatch;
+
+  // Expand the BIST words
+  assign bist_wdata = bist_pattern(bist_kind, bist_index);
+  assign cmp_expect = bist_pattern(cmp_kind, cmp_index);
 
   // Select the functional port source
   assign port_en = bist_active ? (bist_en & ~bist_port_sel) : req_en;
