@@ -201,7 +201,8 @@ Implementation findings
        wrappers. These 128 nets join every channel row and are among the most frequent nets in
        the overflowed routing cells over the macros.
      - medium
-     - Open. Sending a 2-bit kind and a 6-bit index and expanding the words in each wrapper cuts
-       them to 16 nets. The change passes the bench, coverage and mutants but is not in the
-       frozen RTL.
-     - Run 09 (congestion report)
+     - The engine sends a 2-bit kind and a 6-bit index for each word, and each wrapper expands
+       them, which cuts the 128 nets to 16. This is an RTL change after freeze, made for this
+       finding.
+     - Bench runs ``bist`` and ``bist_fail``; run 10 (overflow after five routing passes: 397
+       without the change, 1 with it)
