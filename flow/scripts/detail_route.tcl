@@ -15,7 +15,7 @@ global_connect
 require_supplies
 
 # Route
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
     -output_drc $back_reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Report and save

@@ -149,7 +149,7 @@ global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_
 # Fill, then route the changes
 filler_placement $fill_cells
 check_placement -verbose
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
     -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
 
 # Protect the new wires from antennas
@@ -159,7 +159,7 @@ while {[check_antennas] && $round < 2} {
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    detailed_route \
         -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
 }
 global_connect

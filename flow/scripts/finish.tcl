@@ -14,7 +14,7 @@ while {[check_antennas -report_file $back_reports/finish_antennas_$round.rpt] &&
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    detailed_route \
         -output_drc $back_reports/finish_drc_$round.rpt -verbose 1
 }
 set antennas [ant::antenna_violation_count]
