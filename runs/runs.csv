@@ -11,3 +11,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 09_channel_capacity_A,6e9654c,2026-12-21,global_route,-7.421,-1433.24,-1.956,17,,1371621,60.6,pair channels 160 um; south 100 um; SRAM Metal5 3 um every 40 um; overflow after 50 passes; timing on the global routes (after repair at the placement estimate +0.052 setup and +0.050 hold); detours between channel rows
 09_channel_capacity_B,788b955,2026-12-21,repair,-0.135,-0.50,0.050,,,1383709,61.1,settings not committed: as A with a 60 um band at 25% density west of the macros; 50 passes not awaited
 09_channel_capacity_C,6e443ec,2026-12-21,global_route,-0.778,-5.43,0.051,57,,1375776,60.8,pair channels 175 um with the band; overflow after 50 passes
+10_column_channel_E0,fc291dd,2026-12-21,global_route,0.124,0.00,0.051,,,1382556,61.1,frozen RTL; pair channels 175 um; column channel 100 um; WNS and hold after repair at the placement estimate; 397 overflow after a five-pass probe; full stage stopped at the 25th extra pass
+10_column_channel_E1,ed13d33,2026-12-21,global_route,-0.199,-0.30,0.036,0,,1404930,62.1,E0 with the BIST words sent as kind and index; no overflow after six extra passes; timing after repair on the global routes; taken to detailed routing
