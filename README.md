@@ -9,10 +9,11 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/04_freeze_place.png" width="240" alt="sift_fe placed at RTL freeze">
 
-**Status: not signed off.** The RTL and its testbench pass, and the design is placed on its final
-outline. Scan stitching, the clock trees and timing repair have run on the earlier outline of run
-02; routing, GDS and the full sign-off run are the open work. RTL freeze is declared at commit
-3883835; later RTL changes need a reason from a report, a review finding or a failing test.
+**Status: not signed off.** The RTL and its testbench pass. The design is placed on its final
+outline, scan-stitched, clock-tree built, repaired in every mode and globally routed with no
+overflow (run 10); detailed routing, GDS and the full sign-off run are the open work. RTL freeze
+was declared at commit 3883835. One RTL change followed it, for a routing report: ed13d33 sends
+the BIST words to the SRAM wrappers as a kind and an index (design review D5, run 10).
 
 ## Targets and results
 
@@ -20,29 +21,33 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,614 cycles, 8,019 records, 0 dropped | 3883835, bench `workload` |
-| Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | 3883835, bench `sensor` |
-| BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | 3883835, bench `bist` |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass, 21.8 s of simulation | 814555c, `make function` in a clean clone |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | 814555c, `make function` in a clean clone |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 | 814555c, `make function` in a clean clone |
-| Cells | about 33,000 (estimate), at most 99,000 synthesized | 62,729 without buffers and ties, 11,445 flops | 3883835, run 04 |
-| Outline | 1.5:1, long side west, 53% starting utilization | 2071.20 x 3099.60 um, 52.9% after scan | 334b28f, run 04 |
-| Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.608 ns (miss), TNS -5.95 ns | 334b28f, run 04 |
-| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 719 to 720 flops (0.14%), 3 lockup latches | fa7089f, run 05, `make scan_chains` |
-| Scan shift and capture on the netlist | every chain, every macro's inputs observed | 16 chains flushed, 14 of 14 macros observed | fa7089f, run 07 database, `make scan_sim` |
-| Control outputs after reset, four-state | none unknown | none unknown in 76,398 samples | `make xprop_sim` on the RTL |
-| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 2.04 to 2.22 ns slow, 0.77 to 0.91 ns fast | fa7089f, run 07 |
-| Port-register skew | within 500 ps of the mean with macros | 0.487 ns at slow | frozen RTL, repaired database, `make clock_offset` |
-| Func setup and hold after repair, placement estimate | not negative | setup +0.048 ns slow, hold +0.050 ns fast | fa7089f, run 07 (pre-freeze outline) |
-| Hold buffers | under 10% of cell area | 2.59% | fa7089f, run 07 database, `make hold_share` |
-| Static IR on BIST activity | 2% per rail | 2.27% on VDD, 1.72% on VSS (miss) | frozen RTL, repaired database, `make ir_bist` |
-| Routing, every mode at both corners, DRC, LVS, power and IR on the workload | clean | not yet run: global routing is in progress | |
+| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,614 cycles, 8,019 records, 0 dropped | ed13d33, bench `workload` |
+| Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | ed13d33, bench `sensor` |
+| BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | ed13d33, bench `bist` |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass | ed13d33, `make bench` |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | ed13d33, `make function` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 | ed13d33, `make function` |
+| Cells | about 33,000 (estimate), at most 99,000 synthesized | 67,221 without buffers and ties | ed13d33, run 10 |
+| Outline | 1.5:1, long side west, 53% starting utilization | 2071.20 x 3099.60 um from the cell area at freeze; 54.15% starting utilization with the later RTL change (miss) | ed13d33, run 10, `make utilization` |
+| Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.713 ns (miss) | ed13d33, run 10 |
+| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 707 to 708 flops (0.14%), 3 lockup latches | ed13d33, run 10 database after global route, `make scan_chains` |
+| Scan shift and capture on the netlist | every chain, every macro's inputs observed | 16 chains flushed, 14 of 14 macros observed | ed13d33, run 10 database after global route, `make scan_sim` |
+| Control outputs after reset, four-state | none unknown | none unknown in 76,398 samples | ed13d33, `make xprop_sim` on the RTL |
+| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 1.945 ns slow, 0.840 ns fast | ed13d33, run 10, `make clock_offset` |
+| Port-register skew | within 500 ps of the mean with macros | within bounds at both corners | ed13d33, run 10 repaired database, `make clock_offset` |
+| Func setup and hold after repair, placement estimate | not negative | setup +0.058 ns slow, hold +0.051 ns fast | ed13d33, run 10 |
+| Global route | no overflow | 0 overflow; setup -0.199 ns and hold +0.036 ns after repair on the routes | ed13d33, run 10 |
+| Hold buffers | under 10% of cell area | 0.34% | ed13d33, run 10 repaired database, `make hold_share` |
+| Static IR on BIST activity | 2% per rail | 1.80% on VDD, 2.83% on VSS (miss) | ed13d33, run 10 repaired database, `make ir_bist` |
+| Detailed routing, every mode at both corners, DRC, LVS, power and IR on the workload | clean | not yet run to the end | |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
 reported against the estimate rather than used to choose SCALES.
 
-Open items stand in `signoff/pending`, each with its figure and cause.
+Open items stand in `signoff/pending`, each with its figure and cause. The logic checks of
+`signoff` (size, structure, equivalence with the synthesized netlist, comparison with the RTL,
+crossings) pass on run 10's repaired database, and gatesim passed on run 08's, each given to
+`signoff run --only` in place of the final layout. They are not a sign-off of the final layout.
 
 ## Using the repository
 
@@ -62,6 +67,7 @@ command, which CI runs through `.ci/run`, is:
 | `make place` | the flow through detailed placement, with its layout picture |
 | `make model` | the scheduler model check (Murphi, outside CI) |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
+| `make back` | the back end from scan stitching to GDS, and the hand-off views (LEF, SPEF, each mode's Liberty at slow and fast, SDC) |
 | `make signoff` | every result from a clean checkout to GDS, then the full sign-off run |
 
 Each stage writes its database under `build/` and runs again only when the content of its inputs
