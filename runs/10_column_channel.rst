@@ -54,3 +54,6 @@ was derived at RTL freeze, so the starting utilization rises from 52.95% to 54.1
 The BIST IR check on E1's repaired database gives 1.80% on VDD and 2.83% on VSS. The worst cells
 sit at the east edge of the logic strip (x 366 to 370 um), where the rows' Metal1 rails end up to
 40 um past the last TopMetal1 strap of a rail and are fed from one side only.
+
+The picture ``10_place.png`` is the placement picture that ``make place`` writes
+(build/flow/reports/place.png) for E1, scaled to 480 pixels wide with ImageMagick's ``convert``.

@@ -7,7 +7,7 @@ AXI4-Stream port. Four octaves share one datapath by time division, with fourtee
 and no frame store. An APB3 port holds the configuration and status, and an IEEE 1149.1 TAP starts
 the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz core clock.
 
-<img src="runs/04_freeze_place.png" width="240" alt="sift_fe placed at RTL freeze">
+<img src="runs/10_place.png" width="240" alt="sift_fe placed, run 10">
 
 **Status: not signed off.** The RTL and its testbench pass. The design is placed on its final
 outline, scan-stitched, clock-tree built, repaired in every mode and globally routed with no
