@@ -10,12 +10,13 @@ def = "build/back/final/sift_fe.def"
 gds = "build/back/final/sift_fe.gds"
 
 # Each rail is fed at its six TopMetal1 pins, three on the north edge and three on the south edge, where the
-# chip's TopMetal2 straps land. The points are the pins' centres, as the power grid stage places them.
+# chip's TopMetal2 straps land. The points are the pins' centres, as the power grid stage prints them; they move
+# with the column channel, which sets the TopMetal1 strap offset.
 [power]
-sources.VDD = [["TopMetal1", 323.42, 5.0], ["TopMetal1", 1023.42, 5.0], ["TopMetal1", 1723.42, 5.0],
-               ["TopMetal1", 323.42, 3094.6], ["TopMetal1", 1023.42, 3094.6], ["TopMetal1", 1723.42, 3094.6]]
-sources.VSS = [["TopMetal1", 348.42, 5.0], ["TopMetal1", 1048.42, 5.0], ["TopMetal1", 1748.42, 5.0],
-               ["TopMetal1", 348.42, 3094.6], ["TopMetal1", 1048.42, 3094.6], ["TopMetal1", 1748.42, 3094.6]]
+sources.VDD = [["TopMetal1", 353.50, 5.0], ["TopMetal1", 1053.50, 5.0], ["TopMetal1", 1703.50, 5.0],
+               ["TopMetal1", 353.50, 3094.6], ["TopMetal1", 1053.50, 3094.6], ["TopMetal1", 1703.50, 3094.6]]
+sources.VSS = [["TopMetal1", 328.50, 5.0], ["TopMetal1", 1028.50, 5.0], ["TopMetal1", 1728.50, 5.0],
+               ["TopMetal1", 328.50, 3094.6], ["TopMetal1", 1028.50, 3094.6], ["TopMetal1", 1728.50, 3094.6]]
 
 # The kit's Liberty; the flow platform's copy states A_DOUT's load limit in the wrong unit
 [[macro]]
