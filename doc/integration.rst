@@ -103,3 +103,27 @@ Test
 test_mode and scan_en must be tied low in functional use. In scan test one 25 MHz tester clock
 drives clk, pclk and tck while shifting; each capture cycle pulses one of them only. The BIST is
 run through the TAP.
+
+Views
+-----
+
+``make back`` writes the hand-off views under build/back/final, next to the GDS, the netlist
+(sift_fe.v) and the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - views/sift_fe.lef
+     - Abstract with pins and obstructions on Metal1 to TopMetal1
+   * - views/sift_fe.spef
+     - Parasitics extracted from the final layout with the platform's rules
+   * - views/sift_fe_MODE_CORNER.lib
+     - Timing model of one mode (func, bist, shift, capture) at one corner (slow, fast)
+   * - views/sift_fe_MODE.sdc
+     - The mode's constraints as the timer read them
+
+Each Liberty view is written in a session of its own with only its corner loaded, because a
+session with both corners gave the fast view the slow clock-to-output. The ports' drivers are
+left out of the views, so that each arc starts from an ideal edge and your own drivers add to it.
