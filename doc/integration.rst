@@ -124,6 +124,6 @@ Views
    * - views/sift_fe_MODE.sdc
      - The mode's constraints as the timer read them
 
-Each Liberty view is written in a session of its own with only its corner loaded, because a
-session with both corners gave the fast view the slow clock-to-output. The ports' drivers are
+Each Liberty view is written in a session of its own with only its corner loaded, because with
+both corners loaded the fast view takes the slow corner's clock-to-output. The ports' drivers are
 left out of the views, so that each arc starts from an ideal edge and your own drivers add to it.

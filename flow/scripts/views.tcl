@@ -21,7 +21,7 @@ if {$step eq "abstract"} {
     puts "sift_fe: wrote $views_dir/sift_fe.spef"
 } elseif {$step eq "liberty"} {
     # Write one mode's timing view at one corner
-    # Only that corner is loaded. With both loaded, the fast view took the slow corner's clock-to-output.
+    # Load only that corner, since with both loaded the fast view takes the slow corner's clock-to-output.
     set corner $::env(VIEW_CORNER)
     set mode $::env(VIEW_MODE)
     define_corners $corner
