@@ -37,9 +37,6 @@ set hold_margin 0.05
 set hold_buffer_limit 0.10
 
 # Routing
-# No layer is derated. Derating Metal2 by 0.65, Metal3 by 0.5 and the rest by 0.15 left 15,500 of overflow over
-# the macro columns, where only TopMetal1 runs north and south. Without it 2,900 were left after ten passes.
-set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
