@@ -42,10 +42,11 @@ if {$step eq "route"} {
     open_back_stage $back_dir/7_repair.odb func 1
 
     # Layers and their headroom
-    # Metal2 keeps half its tracks free and Metal3 30%, because the detailed router, given the full layers, left
-    # 98,692 violations after its first pass, two thirds of them on Metal2. With these figures a five-pass probe
-    # put Metal2 at 65% of its reduced room and left 56 overflow, and derating as far as 0.65 and 0.5 left 5,164.
-    set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+    # Metal2 keeps 30% of its tracks free and Metal3 15%, because the detailed router, given the full layers, left
+    # 98,692 violations after its first pass, two thirds of them on Metal2. A five-pass probe with these figures
+    # left 1 overflow, as with none derated, and used 201,591 Metal2 resources against 264,028 in the full stage
+    # with none derated. Derating Metal2 by half and Metal3 by 30% left 56, which 30 more passes did not clear.
+    set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
