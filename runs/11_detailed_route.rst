@@ -1,0 +1,46 @@
+First detailed routing
+======================
+
+Run 10's E1 database (ed13d33, global route with no overflow, setup -0.199 ns and hold +0.036 ns
+after repair on the routes) went on to detailed routing at 949d485 with eight threads, with the
+fill cells placed first. Pin access took 5 minutes and the first pass 33 minutes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 98692.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+   Metal Spacing        0      0  16326      0    381      0    665      0    321      0    236
+   Recheck            160      0   7425      0   4136      0    787      0    802      0      1
+   Short                0    150  49795    262  12152     64   2786     57    978    452    531
+
+Two thirds of the violations are on Metal2, which global routing had filled to 51% with no layer
+derated (Metal3 37%, Metal4 28%, Metal5 5%). The second pass left 68,599.
+
+=========  ===========  ===========
+Pass       Violations   Time (min)
+=========  ===========  ===========
+First      98,692       33
+Second     68,599       31
+=========  ===========  ===========
+
+At that rate the router would need many more passes than this session had left, so no routed
+database, GDS or full sign-off run came out of this pass.
+
+Global-route derating
+---------------------
+
+Short routing probes (five passes, no pin access) on the same repaired database tried derated
+layers, which move demand off Metal2 before detailed routing:
+
+=================================================  ==========  ===================
+Adjustment (Metal2, Metal3, Metal4, Metal5, TM1)   Overflow    Metal2 use
+=================================================  ==========  ===================
+None (run 10)                                      1           (full stage 264,028)
+0.3, 0.15, 0, 0, 0                                 1           201,591 of 344,523
+0.5, 0.3, 0.1, 0.1, 0                              56          160,260 of 247,116
+0.65, 0.5, 0.15, 0.15, 0.15                        5,164       120,042 of 171,520
+=================================================  ==========  ===================
+
+The full routing stage with Metal2 derated by 0.5 and Metal3 by 0.3 (59aef01) still had overflow
+after 30 extra passes and was stopped. 193d17a takes the 0.3 and 0.15 derating into the routing
+stage instead.
