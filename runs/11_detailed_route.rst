@@ -14,13 +14,14 @@ fill cells placed first. Pin access took 5 minutes and the first pass 33 minutes
    Short                0    150  49795    262  12152     64   2786     57    978    452    531
 
 Two thirds of the violations are on Metal2, which global routing had filled to 51% with no layer
-derated (Metal3 37%, Metal4 28%, Metal5 5%). The second pass left 68,599.
+derated (Metal3 37%, Metal4 28%, Metal5 5%). The second pass left 68,599 and the third 64,676.
 
 =========  ===========  ===========
 Pass       Violations   Time (min)
 =========  ===========  ===========
 First      98,692       33
 Second     68,599       31
+Third      64,676       about 30
 =========  ===========  ===========
 
 At that rate the router would need many more passes than this session had left, so no routed
@@ -43,4 +44,15 @@ None (run 10)                                      1           (full stage 264,0
 
 The full routing stage with Metal2 derated by 0.5 and Metal3 by 0.3 (59aef01) still had overflow
 after 30 extra passes and was stopped. 193d17a takes the 0.3 and 0.15 derating into the routing
-stage instead.
+stage instead. Its full routing stage (E3, from run 10's repaired database) left no overflow after six
+extra passes, with Metal2 at 203,579 against 264,028:
+
+.. code-block:: text
+
+   Metal2          344523        203579           59.09%             0 /  0 /  0
+   Metal3          707144        298107           42.16%             0 /  0 /  0
+   sift_fe: global route repaired func mode: setup WNS -0.132 ns, TNS -0.13 ns at slow, hold WNS -0.161 ns at fast
+
+Hold on the routes ends at -0.161 ns after repair there, against +0.036 ns without derating, which
+the routed ECO has to take. E3 went on to detailed routing. The stages before global route were
+taken from run 10's build, since the derating changes nothing before global route.
