@@ -54,5 +54,18 @@ extra passes, with Metal2 at 203,579 against 264,028:
    sift_fe: global route repaired func mode: setup WNS -0.132 ns, TNS -0.13 ns at slow, hold WNS -0.161 ns at fast
 
 Hold on the routes ends at -0.161 ns after repair there, against +0.036 ns without derating, which
-the routed ECO has to take. E3 went on to detailed routing. The stages before global route were
-taken from run 10's build, since the derating changes nothing before global route.
+the routed ECO has to take. The stages before global route were taken from run 10's build, since
+the derating changes nothing before global route.
+
+E3's first detailed pass took 23 minutes and left 68,633 violations, against 98,692 in 33 minutes
+without derating. Metal2 shorts fell from 49,795 to 24,967:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 68633.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+   Metal Spacing        0      0  10914      0    243      0    795      0    814      0    244
+   Recheck            165      0   6399      0   4019      0   1165      0   1710      0      1
+   Short                0    154  24967    121   7729     21   3840     98   2811    815   1134
+
+The session ended before E3's later passes, so neither database was routed clean.

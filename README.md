@@ -11,7 +11,7 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 **Status: not signed off.** The RTL and its testbench pass. The design is placed on its final
 outline, scan-stitched, clock-tree built, repaired in every mode and globally routed with no
-overflow (run 10). Detailed routing has not yet converged (run 11), so GDS, the hand-off views and
+overflow (runs 10 and 11). Detailed routing has not yet converged (run 11), so GDS, the hand-off views and
 the full sign-off run are the open work. RTL freeze was declared at commit 3883835. One RTL change
 followed it, for a routing report: ed13d33 sends the BIST words to the SRAM wrappers as a kind and
 an index (design review D5, run 10).
@@ -40,7 +40,7 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 | Global route | no overflow | 0 overflow; setup -0.199 ns and hold +0.036 ns after repair on the routes | ed13d33, run 10 |
 | Hold buffers | under 10% of cell area | 0.34% | ed13d33, run 10 repaired database, `make hold_share` |
 | Static IR on BIST activity | 2% per rail | 1.80% on VDD, 2.83% on VSS (miss) | ed13d33, run 10 repaired database, `make ir_bist` |
-| Detailed routing | no violations | 68,599 after the second pass, with no layer derated (not converged) | 949d485, run 11 |
+| Detailed routing | no violations | not converged: 98,692 after the first pass and 64,676 after the third with no layer derated; 68,633 after the first with Metal2 and Metal3 derated | 949d485 and 193d17a, run 11 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | not yet run: no routed layout | |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
