@@ -37,7 +37,7 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 1.945 ns slow, 0.840 ns fast | ed13d33, run 10, `make clock_offset` |
 | Port-register skew | within 500 ps of the mean with macros | within bounds at both corners | ed13d33, run 10 repaired database, `make clock_offset` |
 | Func setup and hold after repair, placement estimate | not negative | setup +0.058 ns slow, hold +0.051 ns fast | ed13d33, run 10 |
-| Global route | no overflow | 0 overflow; setup -0.199 ns and hold +0.036 ns after repair on the routes | ed13d33, run 10 |
+| Global route | no overflow | 0 overflow. After repair on the routes, setup -0.132 ns and hold -0.161 ns (miss) with Metal2 and Metal3 derated, or -0.199 ns and +0.036 ns without derating | 193d17a, run 11; ed13d33, run 10 |
 | Hold buffers | under 10% of cell area | 0.34% | ed13d33, run 10 repaired database, `make hold_share` |
 | Static IR on BIST activity | 2% per rail | 1.80% on VDD, 2.83% on VSS (miss) | ed13d33, run 10 repaired database, `make ir_bist` |
 | Detailed routing | no violations | not converged: 98,692 after the first pass and 64,676 after the third with no layer derated; 68,633 after the first with Metal2 and Metal3 derated | 949d485 and 193d17a, run 11 |
