@@ -22,12 +22,12 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,614 cycles, 8,019 records, 0 dropped | ed13d33, bench `workload` |
-| Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | ed13d33, bench `sensor` |
-| BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | ed13d33, bench `bist` |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass | ed13d33, `make bench` |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | ed13d33, `make function` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 17 of 20 | ed13d33, `make function` |
+| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,614 cycles, 8,019 records, 0 dropped | 340e5c2, bench `workload` |
+| Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | 340e5c2, bench `sensor` |
+| BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | 340e5c2, bench `bist` |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass | 340e5c2, `bash .ci/run` in a clean clone |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | 340e5c2, `bash .ci/run` in a clean clone |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | 340e5c2, `bash .ci/run` in a clean clone |
 | Cells | about 33,000 (estimate), at most 99,000 synthesized | 67,221 without buffers and ties | ed13d33, run 10 |
 | Outline | 1.5:1, long side west, 53% starting utilization | 2071.20 x 3099.60 um from the cell area at freeze; 54.15% starting utilization with the later RTL change (miss) | ed13d33, run 10, `make utilization` |
 | Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.713 ns (miss) | ed13d33, run 10 |
