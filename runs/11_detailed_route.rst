@@ -68,4 +68,13 @@ without derating. Metal2 shorts fell from 49,795 to 24,967:
    Recheck            165      0   6399      0   4019      0   1165      0   1710      0      1
    Short                0    154  24967    121   7729     21   3840     98   2811    815   1134
 
-The session ended before E3's later passes, so neither database was routed clean.
+Its second pass left 38,904 violations in 14 minutes, against 68,599 without derating. The session
+ended during E3's third pass, so neither database was routed clean.
+
+==========  =========================  =========================
+Pass        No layer derated (E1)      Metal2 0.3, Metal3 0.15 (E3)
+==========  =========================  =========================
+First       98,692 (33 min)            68,633 (23 min)
+Second      68,599 (31 min)            38,904 (14 min)
+Third       64,676                     (not finished)
+==========  =========================  =========================

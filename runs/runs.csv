@@ -13,6 +13,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 09_channel_capacity_C,6e443ec,2026-12-21,global_route,-0.778,-5.43,0.051,57,,1375776,60.8,pair channels 175 um with the band; overflow after 50 passes
 10_column_channel_E0,fc291dd,2026-12-21,global_route,0.124,0.00,0.051,,,1382556,61.1,frozen RTL; pair channels 175 um; column channel 100 um; WNS and hold after repair at the placement estimate; 397 overflow after a five-pass probe; full stage stopped at the 25th extra pass
 10_column_channel_E1,ed13d33,2026-12-21,global_route,-0.199,-0.30,0.036,0,,1404930,62.1,E0 with the BIST words sent as kind and index; no overflow after six extra passes; timing after repair on the global routes; taken to detailed routing
-11_detailed_route,949d485,2026-12-21,detail_route,,,,0,68599,1404930,62.1,run 10 E1 database; no layer derated in global route; 98692 violations after the first pass and 68599 after the second; stopped
+11_detailed_route,949d485,2026-12-21,detail_route,,,,0,64676,1404930,62.1,run 10 E1 database; no layer derated in global route; 98692 violations after the first pass, 68599 after the second and 64676 after the third; stopped
 11_detailed_route_E3,193d17a,2026-12-21,global_route,-0.132,-0.13,-0.161,0,,1406619,62.2,run 10 E1 repaired database; Metal2 derated 0.3 and Metal3 0.15; no overflow after six extra passes; timing after repair on the global routes; on to detailed routing
-11_detailed_route_E3,193d17a,2026-12-21,detail_route,,,,0,68633,1406619,62.2,E3 global route (Metal2 0.3 and Metal3 0.15 derated); violations after the first detailed pass (23 min); later passes not run
+11_detailed_route_E3,193d17a,2026-12-21,detail_route,,,,0,38904,1406619,62.2,E3 global route (Metal2 0.3 and Metal3 0.15 derated); 68633 violations after the first detailed pass (23 min) and 38904 after the second (14 min); third pass not finished

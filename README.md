@@ -40,7 +40,7 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 | Global route | no overflow | 0 overflow. After repair on the routes, setup -0.132 ns and hold -0.161 ns (miss) with Metal2 and Metal3 derated, or -0.199 ns and +0.036 ns without derating | 193d17a, run 11; ed13d33, run 10 |
 | Hold buffers | under 10% of cell area | 0.34% | ed13d33, run 10 repaired database, `make hold_share` |
 | Static IR on BIST activity | 2% per rail | 1.80% on VDD, 2.83% on VSS (miss) | ed13d33, run 10 repaired database, `make ir_bist` |
-| Detailed routing | no violations | not converged: 98,692 after the first pass and 64,676 after the third with no layer derated; 68,633 after the first with Metal2 and Metal3 derated | 949d485 and 193d17a, run 11 |
+| Detailed routing | no violations | not converged: 98,692 violations after the first pass and 64,676 after the third with no layer derated; 68,633 after the first and 38,904 after the second with Metal2 and Metal3 derated | 949d485 and 193d17a, run 11 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | not yet run: no routed layout | |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
