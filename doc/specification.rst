@@ -467,17 +467,23 @@ A logic strip of about 280 um runs down the west side, next to the pins.
    * - East
      - grad0 and grad1, grad2 and grad3, grad4 and grad5, dog3
 
-The final outline, set at RTL freeze from the measured cell area at 53% utilization, is 2071.20 um
-wide by 3099.60 um tall. Its channels were then sized for routing rather than for cells. Each pair
-channel is 175 um tall, because it carries the pins of four macros and the wires that every wrapper
-shares, and the column channel is 100 um wide, because nets that join channels on different rows
-can only run north and south there or in the logic strip. The south channel is 100 um, the logic
-strip keeps the rest of the width (371.52 um), and a strip of about 19 um is left along the north
-edge. The SRAM grid's Metal5 straps are 3 um wide every 40 um, which leaves most of Metal5 over the
-macros to signals.
+The outline is derived from the measured cell area at 53% utilization. At RTL freeze it was
+2071.20 um wide by 3099.60 um tall. The BIST broadcast change after freeze (design review D5) added
+about 28,000 um2 of cells, so the outline was derived again from the starting cell area of
+1,243,393 um2: 2079.84 um wide by 3114.72 um tall, 6.478 mm2. Its channels were sized for routing
+rather than for cells. Each pair channel is 175 um tall, because it carries the pins of four macros
+and the wires that every wrapper shares, and the column channel is 100 um wide, because nets that
+join channels on different rows can only run north and south there or in the logic strip. The south
+channel is 100 um, the logic strip keeps the rest of the width (380.16 um), and a strip of about
+34 um is left along the north edge. The SRAM grid's Metal5 straps are 3 um wide every 40 um, which
+leaves most of Metal5 over the macros to signals.
 
 Each macro's input registers and read-data register sit in its channel. The orientation engine
 sits in the logic strip at mid-height, beside the kp_* pins that it feeds. Signals route on Metal2
 to TopMetal1. The grid has Metal1 rails, Metal5 straps and TopMetal1 straps running north to south,
 with Metal5 stripes across the macros' Metal4 supply pins. Each rail is fed by six TopMetal1 pins,
-three on the north edge and three on the south edge.
+three on the north edge and three on the south edge. A VSS strap straddles the east end of the
+logic strip's rows, with a VDD strap 25 um west of it, so that no rail runs on past its last strap
+further than half the gap between two straps of its net. Each rail crossing under a TopMetal1 strap
+takes a via stack four cuts wide rather than the strap's full 10 um, which leaves Metal2 to Metal4
+under the straps to signals.

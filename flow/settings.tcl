@@ -33,8 +33,9 @@ set east_column {u_grad_mem_0 u_grad_mem_1 u_grad_mem_2 u_grad_mem_3 u_grad_mem_
 # The die is 1.5 times as tall as it is wide, long side west. Its core holds the macros with their halos and the
 # measured cell area (scan flops included, before placement repair) at the target utilization beside them. The
 # macro stack stands on the south channel, what is left above it is the north strip, and what is left west of the
-# macros is the logic strip. The cell area was measured after scan replacement at RTL freeze.
-set cell_area_plan 1215673.0
+# macros is the logic strip. The cell area is the starting cell area that the utilization check measured after the
+# BIST broadcast change (design review D5): 1,335,271 um2 placed, less 91,878 um2 of placement buffers.
+set cell_area_plan 1243393.0
 set target_utilization 0.53
 set aspect_ratio 1.5
 set core_margin 10.08
@@ -69,6 +70,7 @@ set max_routing_layer TopMetal1
 # Power grid
 # Each pitch holds one VDD and one VSS strap, so width over pitch is the share of the layer each rail takes.
 set rail_width 0.44
+set rail_via_columns 4
 set metal5_width 2.5
 set metal5_rows 6
 set topmetal1_width 10.0

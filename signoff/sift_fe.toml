@@ -11,12 +11,12 @@ gds = "build/back/final/sift_fe.gds"
 
 # Each rail is fed at its six TopMetal1 pins, three on the north edge and three on the south edge, where the
 # chip's TopMetal2 straps land. The points are the pins' centres, as the power grid stage prints them; they move
-# with the column channel, which sets the TopMetal1 strap offset.
+# with the logic strip's width, which sets the TopMetal1 strap offset, and with the die height.
 [power]
-sources.VDD = [["TopMetal1", 353.50, 5.0], ["TopMetal1", 1053.50, 5.0], ["TopMetal1", 1703.50, 5.0],
-               ["TopMetal1", 353.50, 3094.6], ["TopMetal1", 1053.50, 3094.6], ["TopMetal1", 1703.50, 3094.6]]
-sources.VSS = [["TopMetal1", 328.50, 5.0], ["TopMetal1", 1028.50, 5.0], ["TopMetal1", 1728.50, 5.0],
-               ["TopMetal1", 328.50, 3094.6], ["TopMetal1", 1028.50, 3094.6], ["TopMetal1", 1728.50, 3094.6]]
+sources.VDD = [["TopMetal1", 355.16, 5.0], ["TopMetal1", 1055.16, 5.0], ["TopMetal1", 1755.16, 5.0],
+               ["TopMetal1", 355.16, 3109.72], ["TopMetal1", 1055.16, 3109.72], ["TopMetal1", 1755.16, 3109.72]]
+sources.VSS = [["TopMetal1", 330.16, 5.0], ["TopMetal1", 1030.16, 5.0], ["TopMetal1", 1730.16, 5.0],
+               ["TopMetal1", 330.16, 3109.72], ["TopMetal1", 1030.16, 3109.72], ["TopMetal1", 1730.16, 3109.72]]
 
 # The kit's Liberty; the flow platform's copy states A_DOUT's load limit in the wrong unit
 [[macro]]

@@ -67,9 +67,13 @@ foreach net_name {VDD VSS} first [list [expr {$row / 2}] [expr {$row / 2 + $pitc
 puts "sift_fe: $straps Metal5 strap pieces beside the macros"
 
 # Core grid
-# TopMetal1 straps take 20% of the layer for each rail, sized for the BIST current. The rows of the column channel
-# are shorter than the strap pitch, so the straps are shifted until one of each rail lies over the channel. The
-# offset counts from the core edge to the first VDD strap's centre line.
+# TopMetal1 straps take 20% of the layer for each rail, sized for the BIST current. The rows of the logic strip end at
+# the west macros' halo, and a rail that runs on past the last strap of its net is fed from one side only: in run 10
+# the VSS rails ran 43 um past theirs and dropped 34 mV there, against about 18 mV elsewhere. So a VSS strap straddles
+# the rows' east end and the nearest VDD strap lies 25 um west of it, which leaves no rail a longer one-sided end than
+# the 20 um half gap between two straps of one net. Any offset leaves a strap of each rail over the 80 um of the column
+# channel between the halos, which the check below confirms. The offset counts from the core edge to the first VDD
+# strap's centre line.
 set west_right 0
 set east_left [$core xMax]
 foreach inst [$block getInsts] {
@@ -81,16 +85,28 @@ foreach inst [$block getInsts] {
         set east_left [expr {min($east_left, [$box xMin])}]
     }
 }
-set channel_centre [expr {($west_right + $east_left) / 2.0 / $dbu}]
-set offset [expr {fmod($channel_centre - $topmetal1_pitch / 4 - [$core xMin] / double($dbu), $topmetal1_pitch)}]
+set strip_end [$core xMax]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        set strip_end [expr {min($strip_end, [$box xMax])}]
+    }
+}
+set strip_end [expr {$strip_end / double($dbu)}]
+set offset [expr {fmod($strip_end - $topmetal1_pitch / 2 - [$core xMin] / double($dbu), $topmetal1_pitch)}]
 if {$offset < 0} {
     set offset [expr {$offset + $topmetal1_pitch}]
 }
+puts [format "sift_fe: the logic strip's rows end at x %.2f um, where a VSS strap is centred" $strip_end]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -starts_with POWER \
     -spacing [expr {$topmetal1_pitch / 2 - $topmetal1_width}] -offset $offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail crossing takes four via columns on every layer, not the strap's full 10 um. A full-width stack blocks
+# Metal2 and Metal4 under 40% of the logic strip at every rail, where the detailed router left most of its
+# violations (run 11). With four columns global routing found 497,082 Metal2 resources against 344,523 (run 12).
+# A crossing carries well under a milliampere, which four cuts on each layer take.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
