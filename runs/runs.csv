@@ -16,3 +16,7 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 11_detailed_route,949d485,2026-12-21,detail_route,,,,0,64676,1404930,62.1,run 10 E1 database; no layer derated in global route; 98692 violations after the first pass, 68599 after the second and 64676 after the third; stopped
 11_detailed_route_E3,193d17a,2026-12-21,global_route,-0.132,-0.13,-0.161,0,,1406619,62.2,run 10 E1 repaired database; Metal2 derated 0.3 and Metal3 0.15; no overflow after six extra passes; timing after repair on the global routes; on to detailed routing
 11_detailed_route_E3,193d17a,2026-12-21,detail_route,,,,0,38904,1406619,62.2,E3 global route (Metal2 0.3 and Metal3 0.15 derated); 68633 violations after the first detailed pass (23 min) and 38904 after the second (14 min); third pass not finished
+11_detailed_route_E3,193d17a,2026-12-21,detail_route,,,,0,38521,1406619,62.2,E3 third detailed pass 38521 violations in 19 min (1% fewer than the second); stopped as not converging
+12_grid_vias_F,59cb855,2026-12-21,place,-0.687,,,,,1332125,52.8,outline 2079.84x3114.72 from 1243393 um2 at 53%; rail crossings with four via columns; VSS strap on the strip's row ends; starting utilization 52.82%; ideal clocks
+12_grid_vias_F,59cb855,2026-12-21,repair,0.033,0.00,0.051,,,1394419,60.1,after repair by mode at the placement estimate; macro lead 1.902 ns slow and 0.814 ns fast
+12_grid_vias_F,59cb855,2026-12-21,global_route,0.040,0.00,-0.016,0,,1397349,60.2,Metal2 0.3 and Metal3 0.15 derated; 497082 Metal2 resources against 344523 in run 11; no overflow after two extra passes; timing after repair on the global routes

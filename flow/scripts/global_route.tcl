@@ -52,6 +52,22 @@ if {$step eq "route"} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 
+    # Keep signals off Metal4 over the macros
+    # The macros' Metal4 obstructions are upright bars with 3.3 um gaps, where their supply pins and the SRAM grid's
+    # Via4 pads also lie. Global routing counted the gaps as free, and after ten detailed passes 1,965 of the 2,522
+    # violations left were signal wires against VDD or VSS there, mostly Metal4 shorts (run 12). Over a macro,
+    # signals cross on Metal5 and TopMetal1; the macros' signal pins are on Metal2 and stay reachable.
+    set block [ord::get_db_block]
+    set metal4 [[ord::get_db_tech] findLayer Metal4]
+    set blocked 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr blocked
+    }
+    puts "sift_fe: Metal4 blocked for signals over $blocked macros"
+
     # Route
     # The router is allowed to finish, so that the congestion report is written. The next step judges it.
     pin_access

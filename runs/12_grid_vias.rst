@@ -1,0 +1,117 @@
+Rail vias, strap offset and the outline
+=======================================
+
+Run 11's detailed routing stalled. The derated global route (E3) left 68,633 violations after the
+first detailed pass, 38,904 after the second and 38,521 after the third (19 minutes), two thirds of
+them Metal2 shorts, so the third pass gained 1% and the run was stopped there:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38521.
+   Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1
+   Metal Spacing     8534      0    194    724      0    130      0     36
+   Short            21100      0   4041   2940      0    741      6     46
+
+Cause
+-----
+
+The power grid joined each Metal1 rail to each TopMetal1 strap that crosses it by a via stack as
+wide as the strap. The vias in run 10's grid, read from the database:
+
+.. code-block:: text
+
+   via1_2_10000_440_1_24_410_410 9.72x0.44 : 6095     (the same on Via2, Via3 and Via4)
+
+Each stack puts a 9.72 um pad on Metal2, Metal3 and Metal4 at every rail of its net, every
+7.56 um. A vertical wire on Metal2 or Metal4 cannot pass under a strap, and the straps of both
+rails cover 20 um of every 50 um, so 40% of the logic strip's vertical tracks on those layers were
+blocked, where the placer had put all the logic.
+
+Changes (59cb855)
+-----------------
+
+- The rail crossing takes four via columns on each layer (``add_pdn_connect -max_columns``), a
+  1.52 um stack in the middle of the strap. A crossing carries well under a milliampere.
+- The strap offset now follows the logic strip: a VSS strap is centred on the rows' east end, with a
+  VDD strap 25 um west of it. In run 10 the VSS rails ran 43 um past their last strap there. Any
+  offset leaves a strap of each rail over the column channel, which the grid stage checks.
+- The outline was derived again from the starting cell area after the BIST change: 1,243,393 um2 at
+  53% gives a die of 2079.84 x 3114.72 um (6.478 mm2), a logic strip of 380.16 um and a north
+  strip of 34 um. ``make utilization`` on the placed database: 52.82%, PASS.
+
+Figures (run 12, F, four threads, about 40 minutes from the floorplan to the repaired global route)
+---------------------------------------------------------------------------------------------------
+
+=====================================  ======================  ======================
+Figure                                 Run 11 (E3)             Run 12 (F)
+=====================================  ======================  ======================
+Placed func WNS, ideal clocks          -0.713 ns               -0.687 ns
+Repair at the placement estimate       +0.058 / +0.051 ns      +0.033 / +0.051 ns
+Metal2 resources in global route       344,523                 497,082
+Metal2 use                             203,579 (59.1%)         253,777 (51.1%)
+Extra passes to no overflow            6                       2
+Setup on the global routes             -1.588 ns               -0.643 ns
+After repair on the routes             -0.132 / -0.161 ns      +0.040 / -0.016 ns
+=====================================  ======================  ======================
+
+Setup is at slow and hold at fast, func mode. The macro clock lead is at least 1.902 ns at slow and
+0.814 ns at fast.
+
+.. code-block:: text
+
+   Metal2          497082        253777           51.05%             0 /  0 /  0
+   Metal3          729105        274200           37.61%             0 /  0 /  0
+   sift_fe: global route repaired func mode: setup WNS 0.040 ns, TNS 0.00 ns at slow, hold WNS -0.016 ns at fast
+
+Static IR on the BIST activity
+------------------------------
+
+``make ir_bist`` on the repaired database reads a VDD drop of 7.49% and a VSS drop of 2.60% (run 10:
+1.80% and 2.83%). The VDD figure comes from three rows at the strip's east end. Along the row at
+y 2094.12 the drop is 16.8 mV up to x 357.1 and 73.9 mV from x 360.6. The grid solver's current
+file (``analyze_power_grid -enable_em``) shows how it got there. Between x 357.42 and 357.68 the
+solver has no piece of the rail. Its path runs through nodes 0.5 um above and below the rail
+instead, and carries the row's 0.38 mA with a 57 mV step. The database holds the rail as one
+Metal1 box from x 10.08 to 380.16 um. The same grid rebuilt on the same placement with full-width
+stacks reads 3.48% on VDD and 2.26% on VSS, and with eight columns 7.35% and 2.78%.
+All cells in the 60 by 170 um around those rows draw 4.6 mW together. The cause inside the solver
+is not settled, so the miss stays listed under ir_bist with the solver's figure.
+
+Detailed routing of F (eight threads)
+-------------------------------------
+
+=========  ==========  ===========
+Pass       Violations  Time (min)
+=========  ==========  ===========
+First      50,782      20
+Second     25,120      15
+Third      24,806      15
+Fourth     4,367
+Fifth      3,329
+Sixth      3,128
+Ninth      2,581
+Tenth      2,552       2
+Eleventh   2,522
+=========  ==========  ===========
+
+Metal2 and Metal3 were clean from the fourth pass. The router's report after the tenth pass:
+
+.. code-block:: text
+
+   ('Short', 'Metal4'): 1677, ('Short', 'Metal5'): 336, ('Metal Spacing', 'Metal5'): 184,
+   ('Metal Spacing', 'Metal4'): 171, ('Short', 'TopMetal1'): 73, ('Cut Spacing', 'Via4'): 35
+
+1,965 of the 2,522 markers have VDD or VSS as one side, and they lie over the macros of the middle
+rows (x 500 to 1000 and 1700 to 1900 um, y 1800 to 2600 um), for example:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:net29317 net:VDD
+     bbox = (989.1750, 1881.4550) - (989.3850, 1881.7450) on Layer Metal4
+
+The macro's LEF obstructs Metal4 only in upright bars 2.29 um wide with 3.33 um gaps, and its VDD!
+and VSS! pins and the SRAM grid's Via4 pads lie in those gaps. Global routing counted the gaps as
+free Metal4, and the detailed router could not clear the wires that it had been guided there.
+The global-route stage therefore blocks Metal4 for signals over each macro (G, run 12), so that
+signals cross the macros on Metal5 and TopMetal1. The macros' signal pins are all on Metal2.
