@@ -9,7 +9,7 @@ GRT_ACCEPT_OVERFLOW ?= 0
 BACK_OPENROAD = openroad -no_splash -no_init -threads $(BACK_THREADS) -exit
 BACK_COMMON = $(FLOW_COMMON) flow/scripts/back_common.tcl
 
-.PHONY: scan-stitch cts repair global-route detail-route finish eco gds views back signoff
+.PHONY: scan-stitch cts repair global-route detail-route finish eco gds views picture back signoff
 
 # Scan chains
 scan-stitch: $(BACK_BUILD)/5_scan.odb
@@ -90,7 +90,13 @@ $(BACK_VIEWS)/sift_fe_%.lib: $(BACK_VIEWS)/sift_fe.spef flow-force
 	  env VIEW_STEP=liberty VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	  $(BACK_OPENROAD) flow/scripts/views.tcl
 
-back: gds views
+# Picture of the final layout, for the run records
+picture: $(BACK_FINAL)/sift_fe.png
+$(BACK_FINAL)/sift_fe.png: $(BACK_FINAL)/sift_fe.odb flow-force
+	@$(FLOW_STAMP) picture $@ $< flow/scripts/picture.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen $(BACK_OPENROAD) flow/scripts/picture.tcl
+
+back: gds views picture
 
 # Everything from synthesis, then the sign-off run
 signoff: back
