@@ -14,7 +14,7 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 2071.20 um wide by 3099.60 um tall (6.42 mm2), long side west
+     - 2079.84 um wide by 3114.72 um tall (6.478 mm2), long side west
    * - Routing layers
      - Metal1 to TopMetal1; TopMetal2 is free for the chip
    * - West edge, north to south
@@ -32,7 +32,18 @@ Power
 
 The block has one supply, VDD at 1.2 V, and its ground VSS. Each rail is fed by six TopMetal1
 pins, three on the north edge and three on the south edge, where the chip's TopMetal2 straps must
-land. Inside the block the grid runs Metal1 rails, Metal5 straps and TopMetal1 straps north to
+land. Each pin is 10 um wide and 10 um long, at the die edge. Their centre lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pin centres, x in um, on both edges
+   * - VDD
+     - 355.16, 1055.16, 1755.16
+   * - VSS
+     - 330.16, 1030.16, 1730.16
+ Inside the block the grid runs Metal1 rails, Metal5 straps and TopMetal1 straps north to
 south, with Metal5 stripes across the SRAMs' supply pins.
 
 The static IR-drop limit of the block is 1.6% of the supply at the workload's power, which is 2% at

@@ -83,25 +83,32 @@ Detailed routing of F (eight threads)
 =========  ==========  ===========
 Pass       Violations  Time (min)
 =========  ==========  ===========
-First      50,782      20
-Second     25,120      15
-Third      24,806      15
-Fourth     4,367
-Fifth      3,329
-Sixth      3,128
-Ninth      2,581
-Tenth      2,552       2
-Eleventh   2,522
+1          50,782      19.8
+2          25,120      16.7
+3          24,806      17.4
+4          4,367       9.3
+5          3,329       2.5
+6          3,128       1.8
+7          2,913       1.8
+8          2,685       1.5
+9          2,581       1.6
+10         2,552       2.0
+11         2,522       3.0
+12 to 17   2,471 to 2,338  2.6 to 5.0 each
+18         4,701       2.7
+19         3,758
 =========  ==========  ===========
 
-Metal2 and Metal3 were clean from the fourth pass. The router's report after the tenth pass:
+The run was stopped in its twentieth pass, as it no longer converged, and it left no database.
+
+Metal2 and Metal3 were clean by the eleventh pass. The router's report after it (its iteration 10):
 
 .. code-block:: text
 
    ('Short', 'Metal4'): 1677, ('Short', 'Metal5'): 336, ('Metal Spacing', 'Metal5'): 184,
    ('Metal Spacing', 'Metal4'): 171, ('Short', 'TopMetal1'): 73, ('Cut Spacing', 'Via4'): 35
 
-1,965 of the 2,522 markers have VDD or VSS as one side, and they lie over the macros of the middle
+1,965 of its 2,522 markers have VDD or VSS as one side, and they lie over the macros of the middle
 rows (x 500 to 1000 and 1700 to 1900 um, y 1800 to 2600 um), for example:
 
 .. code-block:: text
@@ -111,7 +118,8 @@ rows (x 500 to 1000 and 1700 to 1900 um, y 1800 to 2600 um), for example:
      bbox = (989.1750, 1881.4550) - (989.3850, 1881.7450) on Layer Metal4
 
 The macro's LEF obstructs Metal4 only in upright bars 2.29 um wide with 3.33 um gaps, and its VDD!
-and VSS! pins and the SRAM grid's Via4 pads lie in those gaps. Global routing counted the gaps as
-free Metal4, and the detailed router could not clear the wires that it had been guided there.
-The global-route stage therefore blocks Metal4 for signals over each macro (G, run 12), so that
-signals cross the macros on Metal5 and TopMetal1. The macros' signal pins are all on Metal2.
+and VSS! pins and the SRAM grid's Via4 pads lie in those gaps. The detailed router put signal wires in those gaps and could not clear them. The global-route stage
+therefore blocks Metal4 for signals over each macro (G, run 12, 5206dcf), so that signals cross the
+macros on Metal5 and TopMetal1; the macros' signal pins are all on Metal2. The blockage changed
+nothing in global routing (the same resources and usage to the unit), so global routing had
+already kept Metal4 over the macros free, and the blockage binds the detailed router only.

@@ -54,9 +54,10 @@ if {$step eq "route"} {
 
     # Keep signals off Metal4 over the macros
     # The macros' Metal4 obstructions are upright bars with 3.3 um gaps, where their supply pins and the SRAM grid's
-    # Via4 pads also lie. Global routing counted the gaps as free, and after ten detailed passes 1,965 of the 2,522
-    # violations left were signal wires against VDD or VSS there, mostly Metal4 shorts (run 12). Over a macro,
-    # signals cross on Metal5 and TopMetal1; the macros' signal pins are on Metal2 and stay reachable.
+    # Via4 pads also lie. The detailed router put signal wires in the gaps: after eleven passes 1,965 of the 2,522
+    # violations left were signal wires against VDD or VSS there, mostly Metal4 shorts (run 12). Global routing
+    # already kept them free, so the blockage binds the detailed router. Over a macro, signals cross on Metal5 and
+    # TopMetal1; the macros' signal pins are on Metal2 and stay reachable.
     set block [ord::get_db_block]
     set metal4 [[ord::get_db_tech] findLayer Metal4]
     set blocked 0
