@@ -123,3 +123,44 @@ therefore blocks Metal4 for signals over each macro (G, run 12, 5206dcf), so tha
 macros on Metal5 and TopMetal1; the macros' signal pins are all on Metal2. The blockage changed
 nothing in global routing (the same resources and usage to the unit), so global routing had
 already kept Metal4 over the macros free, and the blockage binds the detailed router only.
+
+Detailed routing of G (fourteen threads)
+----------------------------------------
+
+G is F's global-route stage again with the Metal4 blockage over the macros, then detailed routing
+with fourteen threads. Global routing gave the same figures as F's to the unit: resources, usage,
+no overflow, and after repair setup +0.040 ns and hold -0.016 ns.
+
+=========  ==========  ===========
+Pass       Violations  Time (min)
+=========  ==========  ===========
+1          49,264      14.7
+2          23,924
+3          23,363
+4          3,179
+5          2,251
+6          2,138       2.5
+7          2,019
+8          1,947
+9          1,900
+10         1,880
+=========  ==========  ===========
+
+Its first pass left 536 Metal4 shorts against F's 1,047, and no Via4 cut-spacing marker against
+68. After the sixth pass the markers sat on TopMetal1 (738 spacing, 329 shorts), Metal5 (613
+shorts, 157 spacing) and Metal4 (233 shorts):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2138.
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1
+   Metal Spacing        5      0      9      0    157      0    738
+   Short                0      1    233      0    613     44    329
+
+The project's own checks on G's repaired global-route database (``make checks``, 5206dcf):
+scan_sim PASS (47,749 bits, 16 chains flushed, 14 of 14 macros observed), xprop_sim PASS
+(76,398 samples), hold_share PASS (0.24%), scan_chains PASS (707 to 708 flops, 0.14%, 3 lockup
+latches), utilization PASS (52.82%), clock_offset PASS (macro lead at least 1.903 ns at slow and
+0.814 ns at fast, port-register skew within bounds), ir_bist MISS (VDD 14.67%, VSS 2.61%). On the
+database before global route the VDD figure was 7.49%. Both worst cells sit at the strip's east
+end (x 379 um, y 2094 and 2132 um).
