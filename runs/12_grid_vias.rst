@@ -74,8 +74,14 @@ solver has no piece of the rail. Its path runs through nodes 0.5 um above and be
 instead, and carries the row's 0.38 mA with a 57 mV step. The database holds the rail as one
 Metal1 box from x 10.08 to 380.16 um. The same grid rebuilt on the same placement with full-width
 stacks reads 3.48% on VDD and 2.26% on VSS, and with eight columns 7.35% and 2.78%.
-All cells in the 60 by 170 um around those rows draw 4.6 mW together. The cause inside the solver
-is not settled, so the miss stays listed under ir_bist with the solver's figure.
+All cells in the 60 by 170 um around those rows draw 4.6 mW together. The span that the solver
+leaves out is exactly one VDD pin finger of the cell under it (sg13g2_and2_1 _189978_, MX, finger
+x 357.425 to 357.685 um and up to y 2095.34 um), so the solver seems to cut the rail where a cell's
+pin shape overlaps it and join the two sides only through that shape. Such a cut costs nothing
+where little current runs along the rail, and shows where a row's current passes it on the way
+from the via stack to a strong driver. Full-width stacks cover the rail under the whole strap,
+which would explain why they read lower. This reading is not proved, so the miss stays listed
+under ir_bist with the solver's figure.
 
 Detailed routing of F (eight threads)
 -------------------------------------
