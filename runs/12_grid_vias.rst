@@ -150,7 +150,11 @@ Pass       Violations  Time (min)
 8          1,947
 9          1,900
 10         1,880
+11         1,828
+12         1,792
 =========  ==========  ===========
+
+It was stopped in its thirteenth pass, falling about 2% a pass, and left no database.
 
 Its first pass left 536 Metal4 shorts against F's 1,047, and no Via4 cut-spacing marker against
 68. After the sixth pass the markers sat on TopMetal1 (738 spacing, 329 shorts), Metal5 (613
@@ -170,3 +174,39 @@ latches), utilization PASS (52.82%), clock_offset PASS (macro lead at least 1.90
 0.814 ns at fast, port-register skew within bounds), ir_bist MISS (VDD 14.67%, VSS 2.61%). On the
 database before global route the VDD figure was 7.49%. Both worst cells sit at the strip's east
 end (x 379 um, y 2094 and 2132 um).
+
+The router's report after G's eleventh pass (1,828 markers) has 1,689 of them over the two macro
+pairs that stand back to back in the upper half (ring1 and ring2, grad1 and grad2), where the
+pairs leave only 22.64 um between them. Most are signal against signal: 531 spacing and 282 shorts
+on TopMetal1, 451 shorts on Metal5. Every net that joins the upper pair channel to the middle one
+crosses that 700 um stack on TopMetal1, the only free vertical layer over a macro, and global
+routing had given it the layer's full capacity between the 10 um supply straps.
+
+H: TopMetal1 and Metal5 derated
+-------------------------------
+
+H is G with TopMetal1 derated by 0.5 and Metal5 by 0.15 in global routing (the stage's layer
+adjustments; Metal2 0.3 and Metal3 0.15 as before). Global routing guides over the two stacked
+pairs, by layer (um2 of guide boxes that overlap the pairs, from the databases after routing):
+
+=========  ============  ============
+Layer      G             H
+=========  ============  ============
+Metal2     60,276        61,631
+Metal3     34,497        63,090
+Metal4     11,673        12,796
+Metal5     152,003       142,653
+TopMetal1  743,671       207,844
+=========  ============  ============
+
+.. code-block:: text
+
+   Metal5         1062244         82263            7.74%             0 /  0 /  0
+   TopMetal1        93958         10731           11.42%             0 /  0 /  0
+   sift_fe: global route overflow 0
+   sift_fe: global route repaired func mode: setup WNS -0.161 ns, TNS -0.23 ns at slow, hold WNS -0.029 ns at fast
+
+No overflow after five extra passes. TopMetal1 use fell from 38,044 to 10,731 resources over the
+die. After repair on the global routes setup is -0.161 ns (G: +0.040 ns) on two endpoints of the
+horizontal filter, and hold -0.029 ns (G: -0.016 ns). H's detailed routing started at the stop of
+this session with fourteen threads, so its result is not part of this record.

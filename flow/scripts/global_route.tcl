@@ -46,7 +46,11 @@ if {$step eq "route"} {
     # 98,692 violations after its first pass, two thirds of them on Metal2. A five-pass probe with these figures
     # left 1 overflow, as with none derated, and used 201,591 Metal2 resources against 264,028 in the full stage
     # with none derated. Derating Metal2 by half and Metal3 by 30% left 56, which 30 more passes did not clear.
-    set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+    # TopMetal1 keeps half its tracks free and Metal5 15%: with both at full capacity the detailed router stalled
+    # at about 1,800 violations, most of them signal against signal on TopMetal1 and Metal5 over the two macro
+    # pairs that stand back to back in the upper half (run 12, G). With this derating the global routes over those
+    # pairs took 207,844 um2 of TopMetal1 guides against 743,671, with no overflow (run 12, H).
+    set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.15 TopMetal1 0.5}
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
