@@ -12,12 +12,15 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 **Status: not signed off.** The RTL and its testbench pass. The design is placed on an outline
 derived again from the cell area after the last RTL change, scan-stitched, clock-tree built,
 repaired in every mode and globally routed with no overflow (run 12). Detailed routing has not yet
-converged: it falls to about 2,000 violations and then gains a few percent a pass (run 12). GDS, the
-routed ECO, the hand-off views and the full sign-off run are therefore still open. RTL freeze was
-declared at commit 3883835. One RTL change followed it, for a routing report: ed13d33 sends the
-BIST words to the SRAM wrappers as a kind and an index (design review D5, run 10). The figures of
-the flow come from commit 59cb855 (run 12, F) and 5206dcf (run 12, G, which adds a Metal4 blockage
-for detailed routing over the macros); later commits change records and documents.
+converged: the last complete attempt (run 12, G) fell to 1,792 violations in twelve passes, most
+of them on TopMetal1 and Metal5 over the two macro pairs that stand back to back, and then gained
+about 2% a pass. Global routing now derates TopMetal1 and Metal5 (f364e84, run 12, H), whose
+detailed routing had only begun at this stop. GDS, the routed ECO, the hand-off views and the full
+sign-off run are therefore still open. RTL freeze was declared at commit 3883835. One RTL change
+followed it, for a routing report: ed13d33 sends the BIST words to the SRAM wrappers as a kind and
+an index (design review D5, run 10). The flow's figures come from 59cb855 (run 12, F), 5206dcf
+(G, which adds a Metal4 blockage for detailed routing over the macros) and f364e84 (H); later
+commits change only records and documents.
 
 ## Targets and results
 
@@ -40,10 +43,10 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 1.903 ns slow, 0.814 ns fast | 5206dcf, run 12 global-route database, `make clock_offset` |
 | Port-register skew | within 500 ps of the mean with macros | within bounds at both corners | 5206dcf, run 12 global-route database, `make clock_offset` |
 | Func setup and hold after repair, placement estimate | not negative | setup +0.033 ns slow, hold +0.051 ns fast | 59cb855, run 12 |
-| Global route | no overflow | 0 overflow after two extra passes; after repair on the routes setup +0.040 ns, hold -0.016 ns (miss) | 59cb855, run 12 |
+| Global route | no overflow | 0 overflow after two extra passes; after repair on the routes setup +0.040 ns, hold -0.016 ns (miss). With TopMetal1 and Metal5 derated: 0 overflow after five, setup -0.161 ns, hold -0.029 ns (miss) | 59cb855, run 12 F; f364e84, run 12 H |
 | Hold buffers | under 10% of cell area | 0.24% | 5206dcf, run 12 global-route database, `make hold_share` |
 | Static IR on BIST activity | 2% per rail | 14.67% on VDD, 2.61% on VSS (miss; the VDD figure is under investigation, see run 12) | 5206dcf, run 12 global-route database, `make ir_bist` |
-| Detailed routing | no violations | not converged: 2,338 violations after 17 passes (F, stopped); 1,900 after 9 passes and falling a few percent a pass (G) | 59cb855 and 5206dcf, run 12 |
+| Detailed routing | no violations | not converged: 2,338 violations after 17 passes (F), 1,792 after 12 passes (G), both stopped; H had begun at this stop | 59cb855, 5206dcf and f364e84, run 12 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | not yet run: no routed layout | |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
