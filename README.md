@@ -28,12 +28,12 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,614 cycles, 8,019 records, 0 dropped | 340e5c2, bench `workload` |
-| Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | 340e5c2, bench `sensor` |
-| BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | 340e5c2, bench `bist` |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass | 340e5c2, `bash .ci/run` in a clean clone |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | 340e5c2, `bash .ci/run` in a clean clone |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | 340e5c2, `bash .ci/run` in a clean clone |
+| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,614 cycles, 8,019 records, 0 dropped | 6248e37, bench `workload` in `bash .ci/run` in a clean clone |
+| Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | 6248e37, bench `sensor` |
+| BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | 6248e37, bench `bist` |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass | 6248e37, `bash .ci/run` in a clean clone |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | 6248e37, `bash .ci/run` in a clean clone |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | 6248e37, `bash .ci/run` in a clean clone |
 | Cells | about 33,000 (estimate), at most 99,000 synthesized | 67,221 without buffers and ties | ed13d33, run 10; unchanged in run 12 |
 | Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2) from 1,243,393 um2 of cells; 52.82% starting utilization | 59cb855, run 12, `make utilization` |
 | Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.687 ns (miss) | 59cb855, run 12 |
