@@ -208,5 +208,14 @@ TopMetal1  743,671       207,844
 
 No overflow after five extra passes. TopMetal1 use fell from 38,044 to 10,731 resources over the
 die. After repair on the global routes setup is -0.161 ns (G: +0.040 ns) on two endpoints of the
-horizontal filter, and hold -0.029 ns (G: -0.016 ns). H's detailed routing started at the stop of
-this session with fourteen threads, so its result is not part of this record.
+horizontal filter, and hold -0.029 ns (G: -0.016 ns). H's detailed routing (fourteen threads) left
+52,743 violations after its first pass (G: 49,264), with fewer TopMetal1 shorts (180 against 337)
+and more on Metal2 (19,786 against 18,353). The first pass does not decide: in F and G the
+stalled markers appeared from the fourth pass on. The later passes had not run at this stop.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52743.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+   Metal Spacing        0      0  11033      0    159      0    159      0    360      0    223
+   Short                0    141  19786    132   4839      9    712     30   1033    253    180

@@ -24,3 +24,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 12_grid_vias_G,5206dcf,2026-12-21,global_route,0.040,0.00,-0.016,0,,1397349,60.2,F with Metal4 blocked for signals over the macros; global routing figures identical to F
 12_grid_vias_G,5206dcf,2026-12-21,detail_route,,,,0,1792,1397349,60.2,G detailed routing 14 threads: 49264 after the first pass; 1792 after 12 passes (TopMetal1 and Metal5 markers over the stacked macro pairs); stopped; no database
 12_grid_vias_H,f364e84,2026-12-21,global_route,-0.161,-0.23,-0.029,0,,1398271,60.3,G with TopMetal1 derated 0.5 and Metal5 0.15 in global routing; no overflow after five extra passes; TopMetal1 guides over the stacked pairs 207844 um2 against 743671
+12_grid_vias_H,f364e84,2026-12-21,detail_route,,,,0,52743,1398271,60.3,H detailed routing 14 threads: 52743 after the first pass (G 49264); later passes not run at the stop
