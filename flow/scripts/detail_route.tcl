@@ -15,8 +15,13 @@ global_connect
 require_supplies
 
 # Route
-detailed_route \
-    -output_drc $back_reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router stops when no violation is left or after a given number of passes, 64 unless told; it does not stop
+# on a plateau. Over the macro pairs that stand back to back it gained about 2% a pass after the tenth, at 10 to
+# 16 minutes a pass with 14 threads (run 12, G), so the stage is bounded to twelve passes, about 100 minutes. The
+# finishing stage's routing rounds go on from what is left.
+set route_passes 12
+detailed_route -droute_end_iter $route_passes \
+    -output_drc $back_reports/route_drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # Report and save
 set violations [detailed_route_num_drvs]

@@ -5,7 +5,9 @@ open_back_stage $back_dir/9_route.odb func 1
 file mkdir $back_reports
 
 # Repair antennas the routes still break
-# Diodes need free sites, so the fill comes out first and goes back before the changed nets are routed again.
+# Diodes need free sites, so the fill comes out first and goes back before the changed nets are routed again. Each
+# round's routing is bounded to eight passes, since the router does not stop on a plateau by itself (64 passes).
+set route_passes 8
 set round 0
 while {[check_antennas -report_file $back_reports/finish_antennas_$round.rpt] && $round < 3} {
     incr round
@@ -14,7 +16,7 @@ while {[check_antennas -report_file $back_reports/finish_antennas_$round.rpt] &&
     check_placement -verbose
     filler_placement $fill_cells
     global_connect
-    detailed_route \
+    detailed_route -droute_end_iter $route_passes \
         -output_drc $back_reports/finish_drc_$round.rpt -verbose 1
 }
 set antennas [ant::antenna_violation_count]
