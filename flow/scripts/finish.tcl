@@ -7,9 +7,12 @@ file mkdir $back_reports
 # Repair antennas the routes still break
 # Diodes need free sites, so the fill comes out first and goes back before the changed nets are routed again. Each
 # round's routing is bounded to eight passes, since the router does not stop on a plateau by itself (64 passes).
+# Each round runs the router's passes again from the first, and the routing stage's first three took 42 minutes
+# (run 12, H), so there are at most two rounds.
 set route_passes 8
+set route_rounds 2
 set round 0
-while {[check_antennas -report_file $back_reports/finish_antennas_$round.rpt] && $round < 3} {
+while {[check_antennas -report_file $back_reports/finish_antennas_$round.rpt] && $round < $route_rounds} {
     incr round
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 10

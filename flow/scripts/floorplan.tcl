@@ -38,7 +38,10 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+# TopMetal1 takes 3.28 um, its width and spacing of 1.64 um each. The technology LEF's pitch of 2.28 um puts
+# neighbouring tracks 0.64 um apart, and 121 of the 180 violations left after twelve detailed passes were TopMetal1
+# wires on neighbouring tracks or against a supply strap (run 12, H).
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Find the macros

@@ -49,8 +49,9 @@ if {$step eq "route"} {
     # TopMetal1 keeps half its tracks free and Metal5 15%: with both at full capacity the detailed router stalled
     # at about 1,800 violations, most of them signal against signal on TopMetal1 and Metal5 over the two macro
     # pairs that stand back to back in the upper half (run 12, G). With this derating the global routes over those
-    # pairs took 207,844 um2 of TopMetal1 guides against 743,671, with no overflow (run 12, H).
-    set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.15 TopMetal1 0.5}
+    # pairs took 207,844 um2 of TopMetal1 guides against 743,671, with no overflow (run 12, H). The floorplan now
+    # lays TopMetal1 tracks at 3.28 um instead of 2.28 um, so 0.3 keeps H's capacity of about 0.22 tracks a micron.
+    set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.0 Metal5 0.15 TopMetal1 0.3}
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
