@@ -4,33 +4,45 @@ source flow/scripts/back_common.tcl
 open_back_stage $back_dir/9_route.odb func 1
 file mkdir $back_reports
 
-# Repair antennas the routes still break
+# Repair antennas and go on routing
 # Diodes need free sites, so the fill comes out first and goes back before the changed nets are routed again. Each
-# round's routing is bounded to eight passes, since the router does not stop on a plateau by itself (64 passes).
-# Each round runs the router's passes again from the first, and the routing stage's first three took 42 minutes
-# (run 12, H), so there are at most two rounds.
+# round routes again, bounded to eight passes, since the router does not stop on a plateau by itself (64 passes).
+# On a routed database a round's first pass reworks only the regions with markers or changed nets. In run 13 two
+# rounds took 38 minutes: the first, with 332 diodes, took the 180 violations that the routing stage left to 155,
+# and the second, with 20 more, left 295. Rounds go on while antennas or routing violations are left, up to four.
+# The first always runs, so that the count below is this layout's.
 set route_passes 8
-set route_rounds 2
+set route_rounds 4
 set round 0
-while {[check_antennas -report_file $back_reports/finish_antennas_$round.rpt] && $round < $route_rounds} {
+set violations -1
+while {$round < $route_rounds} {
+    set antenna_nets [check_antennas -report_file $back_reports/finish_antennas_$round.rpt]
+    if {$round > 0 && $antenna_nets == 0 && $violations == 0} {
+        break
+    }
     incr round
-    remove_fillers
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
-    check_placement -verbose
-    filler_placement $fill_cells
-    global_connect
+    if {$antenna_nets} {
+        remove_fillers
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
+        check_placement -verbose
+        filler_placement $fill_cells
+        global_connect
+    }
     detailed_route -droute_end_iter $route_passes \
         -output_drc $back_reports/finish_drc_$round.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "sift_fe: finishing round $round left $violations routing violations"
 }
+check_antennas -report_file $back_reports/finish_antennas.rpt
 set antennas [ant::antenna_violation_count]
-puts "sift_fe: $antennas antenna violations after $round repair rounds"
+puts "sift_fe: $antennas antenna violations after $round finishing rounds"
 
 # Stop on what the layout must never leave
 check_placement -verbose
 global_connect
 require_supplies
 require_legal_macros
-puts "sift_fe: [detailed_route_num_drvs] routing violations"
+puts "sift_fe: $violations routing violations"
 
 # Write the views
 # The database and DEF are written before any extraction, which would drop the router's patches.
