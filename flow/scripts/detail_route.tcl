@@ -15,12 +15,13 @@ global_connect
 require_supplies
 
 # Route
-# The router stops when no violation is left or after a given number of passes, 64 unless told; it does not stop
-# on a plateau. Over the macro pairs that stand back to back it gained about 2% a pass after the tenth, at 10 to
-# 16 minutes a pass with 14 threads (run 12, G), so the stage is bounded to twelve passes, about 100 minutes. The
-# finishing stage's routing rounds go on from what is left.
-set route_passes 12
-detailed_route -droute_end_iter $route_passes \
+# The router stops when no violation is left or after a given last pass, 64 unless told, counting from 0; it does
+# not stop on a plateau. A pass costs little once a few hundred violations are left: in run 12 H's passes 4 to 12
+# took under a minute each at 14 threads, from 411 violations down to 180. Where it stalls on thousands it costs
+# much more: G took up to 16 minutes a pass at 1,800 (run 12). The stage ends after pass 20, twenty-one passes, and
+# the finishing stage's rounds go on from what is left.
+set last_pass 20
+detailed_route -droute_end_iter $last_pass \
     -output_drc $back_reports/route_drc.rpt -drc_report_iter_step 4 -verbose 1
 
 # Report and save

@@ -147,11 +147,11 @@ puts "sift_fe: $touched nets lose their wires for rerouting"
 global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_congestion.rpt
 
 # Fill, then route the changes
-# Each routing call is bounded to eight passes, since the router does not stop on a plateau by itself (64 passes).
-set route_passes 8
+# Each routing call ends after pass 8 (nine passes), since the router does not stop on a plateau by itself.
+set last_pass 8
 filler_placement $fill_cells
 check_placement -verbose
-detailed_route -droute_end_iter $route_passes \
+detailed_route -droute_end_iter $last_pass \
     -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
 
 # Protect the new wires from antennas
@@ -161,7 +161,7 @@ while {[check_antennas] && $round < 2} {
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
-    detailed_route -droute_end_iter $route_passes \
+    detailed_route -droute_end_iter $last_pass \
         -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
 }
 global_connect

@@ -6,12 +6,12 @@ file mkdir $back_reports
 
 # Repair antennas and go on routing
 # Diodes need free sites, so the fill comes out first and goes back before the changed nets are routed again. Each
-# round routes again, bounded to eight passes, since the router does not stop on a plateau by itself (64 passes).
+# round routes again and ends after pass 8 (nine passes), since the router does not stop on a plateau by itself.
 # On a routed database a round's first pass reworks only the regions with markers or changed nets. In run 13 two
 # rounds took 38 minutes: the first, with 332 diodes, took the 180 violations that the routing stage left to 155,
 # and the second, with 20 more, left 295. Rounds go on while antennas or routing violations are left, up to four.
 # The first always runs, so that the count below is this layout's.
-set route_passes 8
+set last_pass 8
 set route_rounds 4
 set round 0
 set violations -1
@@ -28,7 +28,7 @@ while {$round < $route_rounds} {
         filler_placement $fill_cells
         global_connect
     }
-    detailed_route -droute_end_iter $route_passes \
+    detailed_route -droute_end_iter $last_pass \
         -output_drc $back_reports/finish_drc_$round.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     puts "sift_fe: finishing round $round left $violations routing violations"
