@@ -16,7 +16,7 @@ require_supplies
 
 # Route
 # The router stops when no violation is left or after a given last pass, 64 unless told, counting from 0; it does
-# not stop on a plateau. A pass costs little once a few hundred violations are left: in run 12 H's passes 4 to 12
+# not stop on a plateau. A pass costs little once a few hundred violations are left: in run 13 H's passes 4 to 12
 # took under a minute each at 14 threads, from 411 violations down to 180. Where it stalls on thousands it costs
 # much more: G took up to 16 minutes a pass at 1,800 (run 12). The stage ends after pass 20, twenty-one passes, and
 # the finishing stage's rounds go on from what is left.
