@@ -103,8 +103,11 @@ foreach net [$block getNets] {
 # Repair with only new and resized cells free to move
 remove_fillers
 global_route -start_incremental
+# Setup repair sizes, swaps pins and clones, but does not rebuffer: rebuffering builds each net's tree from its
+# global route, which the routed database does not give back whole for every net. In run 13 it stopped on RSZ-0074
+# ("found route to 1 pins, expected 7") on a horizontal filter input of seven pins, none of them a diode.
 if {$setup < 0} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering
 }
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.03
