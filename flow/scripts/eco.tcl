@@ -3,6 +3,8 @@
 source flow/scripts/back_common.tcl
 set eco_dir $back_dir/eco
 file mkdir $eco_dir $back_reports $back_dir/final
+# Capacitance of each timing corner against the kit's nominal extraction, as the sign-off corners take it
+set rc_corner_factors {slow 1.12 fast 0.88}
 
 # Run each mode's repair in sessions of its own
 # A session holds one mode's constraints, and extraction must not share a session with the database it writes.
@@ -46,13 +48,20 @@ if {$step eq "write"} {
     puts "sift_fe: wrote $back_dir/final/sift_fe.def and $back_dir/final/sift_fe.v"
     exit
 } elseif {$step eq "extract"} {
-    # Extract the routed layout
+    # Extract the routed layout at each corner
     # This session writes nothing but the SPEF, because extraction drops the router's patches from the database.
+    # The kit's extraction rules are nominal; the sign-off corners take their capacitance times 1.12 at slow (maximum
+    # RC) and 0.88 at fast (minimum RC). Run 13's ECO, repaired on the nominal figures, met setup at +0.013 ns, and
+    # sign-off of the layout before it read -1.650 ns where the flow read -0.977 ns. adjust_rc scales the extracted
+    # values from the nominal ones each time it is called.
     open_stage $input
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $eco_dir/[file rootname [file tail $input]].spef
-    puts "sift_fe: wrote $eco_dir/[file rootname [file tail $input]].spef"
+    foreach {corner factor} $rc_corner_factors {
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef $eco_dir/[file rootname [file tail $input]]_$corner.spef
+        puts "sift_fe: wrote $eco_dir/[file rootname [file tail $input]]_$corner.spef, capacitance times $factor"
+    }
     exit
 }
 if {$step ne "repair"} {
@@ -66,9 +75,8 @@ set output $::env(ECO_OUTPUT)
 open_stage $input
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
-set spef $eco_dir/[file rootname [file tail $input]].spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+foreach {corner factor} $rc_corner_factors {
+    read_spef -corner $corner $eco_dir/[file rootname [file tail $input]]_$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints flow/sdc/$mode.sdc
@@ -81,8 +89,16 @@ if {$mode eq "func"} {
     report_clock_trees routed
 }
 
+# Slew and capacitance over Liberty's limits
+# Routed wires are longer than the placement estimate that repair_design last saw: sign-off of run 13's layout
+# before the ECO found 84 pins over their slew limit (the macros' BIST data inputs, up to 1.405 ns against 0.595 ns)
+# and 77 over their capacitance limit at slow.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "sift_fe: routed $mode mode: $slew_violations pins over their slew limit, $cap_violations over their capacitance limit"
+
 # Pass a clean layout on untouched
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $slew_violations == 0 && $cap_violations == 0} {
     puts "sift_fe: $mode mode needs no repair"
     file copy -force $input $output
     exit
@@ -106,6 +122,9 @@ global_route -start_incremental
 # Setup repair sizes, swaps pins and clones, but does not rebuffer: rebuffering builds each net's tree from its
 # global route, which the routed database does not give back whole for every net. In run 13 it stopped on RSZ-0074
 # ("found route to 1 pins, expected 7") on a horizontal filter input of seven pins, none of them a diode.
+if {$slew_violations > 0 || $cap_violations > 0} {
+    repair_design
+}
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering
 }
@@ -149,18 +168,18 @@ foreach net [$block getNets] {
 puts "sift_fe: $touched nets lose their wires for rerouting"
 global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_congestion.rpt
 
-# Fill, then route the changes
-# Each routing call ends after pass 8 (nine passes), since the router does not stop on a plateau by itself.
-set last_pass 8
+# Protect the changed nets from antennas on their global routes, fill, then route the changes
+# Each routing call starts again from the router's first pass, which reworks more than the changed nets: in run 13
+# the func repair's three calls of nine passes each ended on 125, 247 and 367 violations from the 295 it began with.
+# Diodes therefore go in on the global routes ahead of one routing call, which ends after pass 20, and at most one
+# more round follows for what the detailed wires still break.
+set last_pass 20
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 filler_placement $fill_cells
 check_placement -verbose
 detailed_route -droute_end_iter $last_pass \
     -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
-
-# Protect the new wires from antennas
-set round 0
-while {[check_antennas] && $round < 2} {
-    incr round
+if {[check_antennas]} {
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
     filler_placement $fill_cells

@@ -6,13 +6,14 @@ file mkdir $back_reports
 
 # Repair antennas and go on routing
 # Diodes need free sites, so the fill comes out first and goes back before the changed nets are routed again. Each
-# round routes again and ends after pass 8 (nine passes), since the router does not stop on a plateau by itself.
-# On a routed database a round's first pass reworks only the regions with markers or changed nets. In run 13 two
-# rounds took 38 minutes: the first, with 332 diodes, took the 180 violations that the routing stage left to 155,
-# and the second, with 20 more, left 295. Rounds go on while antennas or routing violations are left, up to four.
-# The first always runs, so that the count below is this layout's.
-set last_pass 8
-set route_rounds 4
+# round routes again and ends after pass 20, since the router does not stop on a plateau by itself. On a routed
+# database a round's first pass reworks the regions with markers or changed nets, and more. In run 13 two rounds
+# that ended after pass 8 took 38 minutes: the first, with 332 diodes, took the 180 violations that the routing
+# stage left to 155 (4,528 after its first pass, 202 after its fourth), and the second, with 20 more diodes, left
+# 295 (923 after its first pass). Rounds go on while antennas or routing violations are left, up to three. The
+# first always runs, so that the count below is this layout's.
+set last_pass 20
+set route_rounds 3
 set round 0
 set violations -1
 while {$round < $route_rounds} {
