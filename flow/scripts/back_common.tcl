@@ -41,12 +41,42 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads 8
 
+# Wires at each corner as sign-off extracts them
+# Sign-off extracts with the kit's nominal rules and times the slow corner with the capacitance times 1.12 and the fast
+# corner times 0.88. On run 13's finishing-stage layout the flow read setup -0.977 ns at nominal and sign-off -1.650 ns,
+# so every back-end estimate carries the same factors. The platform gives TopMetal1 no figures, so its wires counted
+# as free; it gets the technology LEF's sheet resistance, and area and edge capacitance, at the layer's width.
+set rc_corner_factors {slow 1.12 fast 0.88}
+proc set_corner_rc {} {
+    global rc_corner_factors clock_wire_layer
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    foreach {corner factor} $rc_corner_factors {
+        set scene [sta::find_scene $corner]
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            # The estimator gives ohm/m and F/m; set_layer_rc takes kohm/um and pF/um.
+            set res [expr {[est::layer_resistance $layer $scene] * 1e-9}]
+            set cap [expr {[est::layer_capacitance $layer $scene] * 1e6}]
+            if {$res <= 0.0 || $cap <= 0.0} {
+                set width [expr {[$layer getWidth] / double($dbu)}]
+                set res [expr {[$layer getResistance] / $width * 1e-3}]
+                set cap [expr {[$layer getCapacitance] * $width + 2.0 * [$layer getEdgeCapacitance]}]
+            }
+            set_layer_rc -corner $corner -layer [$layer getName] -resistance $res -capacitance [expr {$cap * $factor}]
+        }
+        set_wire_rc -signal -corner $corner -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+            -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
+        set_wire_rc -clock -corner $corner -layer $clock_wire_layer
+    }
+}
+
 # Read a stage database with both corners and a mode's constraints
 # The tree's latencies count only once clock_tree_built is set, so budgets then follow the registers' mean arrival.
 proc open_back_stage {odb mode {tree_built 0}} {
     global clock_wire_layer min_routing_layer max_routing_layer dont_use_cells
     open_stage $odb
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_corner_rc
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     set_dont_use $dont_use_cells
     set ::clock_tree_built $tree_built
