@@ -46,6 +46,78 @@ proc delay_root {port index {keep {}}} {
     [$cell findITerm X] connect $net
 }
 
+# Bring each clock leaf's driver to its registers
+# The tree builder left tck leaf buffers far from their registers: in run 14 clkbuf_5_4__f_tck at (774, 98) um drove TAP
+# registers at x 295 to 310 um and 1,203 to 1,235 um, y 544 to 563 um, and their clock pins saw 288 ps of slew at
+# typical against sign-off's 150 ps. On each net that drives register, latch or clock-gate clock pins, the loads are
+# grouped within the cluster diameter, and each group that lies further than that from the driver gets a buffer at its
+# centroid, which takes the long wire off its pins.
+proc pull_far_leaves {} {
+    global cts_cluster_diameter cts_buffers
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pulled 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                if {[[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
+                    set leaf 1
+                }
+            }
+        }
+        if {$driver eq "" || !$leaf} continue
+        lassign [$driver getAvgXY] found dx dy
+        set dx [expr {$dx / double($dbu)}]
+        set dy [expr {$dy / double($dbu)}]
+        set net_name [$net getName]
+        set sta_pins [dict create]
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+            dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+        }
+        set group_index 0
+        while {[llength $loads]} {
+            lassign [lindex $loads 0] seed sx sy
+            set group {}
+            set rest {}
+            foreach load $loads {
+                lassign $load iterm x y
+                if {hypot($x - $sx, $y - $sy) <= $cts_cluster_diameter} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set loads $rest
+            set far 0.0
+            set cx 0.0
+            set cy 0.0
+            foreach load $group {
+                lassign $load iterm x y
+                set far [expr {max($far, hypot($x - $dx, $y - $dy))}]
+                set cx [expr {$cx + $x / [llength $group]}]
+                set cy [expr {$cy + $y / [llength $group]}]
+            }
+            if {$far <= $cts_cluster_diameter} continue
+            set pins [lmap load $group {dict get $sta_pins [lindex $load 0]}]
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $pins -location [list $cx $cy] \
+                -buffer_name "clkleaf_pull_$pulled" -net_name "${net_name}_pulled_$group_index"
+            puts [format "sift_fe: %s drove %d pins up to %.0f um away; buffer at (%.0f, %.0f)" \
+                $net_name [llength $group] $far $cx $cy]
+            incr pulled
+            incr group_index
+        }
+    }
+    puts "sift_fe: $pulled groups of clock leaves pulled to their registers"
+}
+
 if {$step eq "registers"} {
     open_back_stage $back_dir/5_scan.odb flow
     set block [ord::get_db_block]
@@ -72,6 +144,7 @@ if {$step eq "registers"} {
     clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
         -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
         -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr none -repair_clock_nets
+    pull_far_leaves
     detailed_placement
     global_connect
     save_stage $back_dir/6_1_cts.odb
