@@ -25,3 +25,9 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 12_grid_vias_G,5206dcf,2026-12-21,detail_route,,,,0,1792,1397349,60.2,G detailed routing 14 threads: 49264 after the first pass; 1792 after 12 passes (TopMetal1 and Metal5 markers over the stacked macro pairs); stopped; no database
 12_grid_vias_H,f364e84,2026-12-21,global_route,-0.161,-0.23,-0.029,0,,1398271,60.3,G with TopMetal1 derated 0.5 and Metal5 0.15 in global routing; no overflow after five extra passes; TopMetal1 guides over the stacked pairs 207844 um2 against 743671
 12_grid_vias_H,f364e84,2026-12-21,detail_route,,,,0,52743,1398271,60.3,H detailed routing 14 threads: 52743 after the first pass (G 49264); later passes not run at the stop
+13_route_to_gds_H,f364e84,2026-12-21,detail_route,,,,0,180,1398271,60.3,run 12 H database; 14 threads; passes 0 to 12 in 58 min: 52743 24934 22873 1303 411 then 180 after pass 12; 121 TopMetal1 spacing markers between neighbouring tracks
+13_route_to_gds_H,b579283,2026-12-21,finish,,,,,295,,,two antenna rounds: 332 and 20 diodes; 3 antenna nets and 295 routing violations left; 38 min
+13_route_to_gds_H,92ee863,2026-12-21,eco,0.013,,0.031,,120,,,ECO at nominal extraction: routed func -0.977 ns before repair; 23 resizes and 33 pin swaps; 40 hold buffers; capture 13 hold buffers; 120 routing violations left; GDS streamed
+13_route_to_gds_S,c8e642f,2026-12-21,signoff,-1.650,,-0.204,,,,,signoff on H's finishing-stage layout: fails antenna 3 nets; electrical 84 slew and 77 capacitance at slow; slack func setup -1.650 and shift/capture hold -0.204; clocks tck slew 225.87 ps at typical; lvs 5 shorts; routing 23 shorts; drc unfinished when the machine was replaced
+13_route_to_gds_H2,c8e642f,2026-12-21,eco,-0.288,-0.30,0.031,,,,,H's finishing-stage layout with the ECO at sign-off's RC corners: -1.650 ns before repair; 87 buffers from repair_design; detailed routing lost with the machine
+13_route_to_gds_I,745b88e,2026-12-21,global_route,-0.644,-6.39,-0.193,0,,,,TopMetal1 tracks at 3.28 um; after repair on the global routes; detailed routing lost with the machine
