@@ -2,8 +2,10 @@
 
 BACK_BUILD := build/back
 BACK_FINAL := $(BACK_BUILD)/final
-BACK_THREADS ?= 4
-BACK_ROUTE_THREADS ?= 8
+# Threads of run 14; the detailed router's result repeats only at the same count, and a stage's stamp holds its
+# command line, so another count builds the stage again
+BACK_THREADS ?= 8
+BACK_ROUTE_THREADS ?= 14
 # Overflow that a pass may take on to detailed routing; 0 unless a run record states otherwise
 GRT_ACCEPT_OVERFLOW ?= 0
 BACK_OPENROAD = openroad -no_splash -no_init -threads $(BACK_THREADS) -exit

@@ -1,7 +1,8 @@
 # sift_fe physical flow through placement
 
 FLOW_BUILD := build/flow
-FLOW_THREADS ?= 4
+# Threads of run 14; a stage's stamp holds its command line, so another count builds the stage again
+FLOW_THREADS ?= 8
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_OPENROAD = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
 FLOW_STAMP = flow/scripts/stamp.sh

@@ -174,17 +174,53 @@ global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_
 # Diodes therefore go in on the global routes ahead of one routing call, which ends after pass 20, and at most one
 # more round follows for what the detailed wires still break.
 set last_pass 20
+
+# Route, and mend a pin that the router finds no way into
+# In run 14 the func repair routed clean, and the antenna round that followed stopped in the router's first pass on
+# "[ERROR DRT-1231] Pin _158845_/A1 does not have access point". The wires of every net on each cell so named are
+# then dropped, their global routes kept, and the routing starts again, at most three times.
+proc route_changes {report} {
+    global last_pass
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter $last_pass -output_drc $report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt == 3} {
+            error "sift_fe: detailed routing stopped: $message"
+        }
+        set dropped 0
+        foreach {line pin} $pins {
+            set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
+            if {$inst eq "NULL"} {
+                error "sift_fe: detailed routing stopped on $pin, which names no cell"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr dropped
+                }
+            }
+            puts "sift_fe: the router found no access to $pin"
+        }
+        puts "sift_fe: $dropped nets on those cells lose their wires; routing again"
+    }
+}
+
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 filler_placement $fill_cells
 check_placement -verbose
-detailed_route -droute_end_iter $last_pass \
-    -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
+route_changes $back_reports/eco_${mode}_drc.rpt
 if {[check_antennas]} {
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
-    detailed_route -droute_end_iter $last_pass \
-        -output_drc $back_reports/eco_${mode}_drc.rpt -verbose 1
+    route_changes $back_reports/eco_${mode}_drc.rpt
 }
 global_connect
 require_supplies
