@@ -115,6 +115,20 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
+proc pin_nets {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend found [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $found
+}
+set connections [dict create]
+foreach inst [$block getInsts] {
+    dict set connections [$inst getName] [pin_nets $inst]
+}
 
 # Repair with only new and resized cells free to move
 remove_fillers
@@ -165,7 +179,23 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-puts "sift_fe: $touched nets lose their wires for rerouting"
+# A cell whose pins changed nets, as a pin swap does, loses the wires of all its nets
+# In run 14 the router stopped on DRT-1231 at input A1 of four sg13g2_a22oi_1 cells, one at a time; dropping the
+# wires of every net on the cell let it past each of them.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] eq [pin_nets $inst]} continue
+    incr swapped
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+puts "sift_fe: $touched nets lose their wires for rerouting, all those of $swapped cells whose pins changed nets"
 global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_congestion.rpt
 
 # Protect the changed nets from antennas on their global routes, fill, then route the changes
@@ -178,7 +208,7 @@ set last_pass 20
 # Route, and mend a pin that the router finds no way into
 # In run 14 the func repair routed clean, and the antenna round that followed stopped in the router's first pass on
 # "[ERROR DRT-1231] Pin _158845_/A1 does not have access point". The wires of every net on each cell so named are
-# then dropped, their global routes kept, and the routing starts again, at most three times.
+# then dropped, their global routes kept, and the routing starts again, at most five times.
 proc route_changes {report} {
     global last_pass
     set block [ord::get_db_block]
@@ -190,7 +220,7 @@ proc route_changes {report} {
             return
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {![llength $pins] || $attempt == 3} {
+        if {![llength $pins] || $attempt == 5} {
             error "sift_fe: detailed routing stopped: $message"
         }
         set dropped 0
