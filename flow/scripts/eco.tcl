@@ -115,20 +115,6 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
-proc pin_nets {inst} {
-    set found {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend found [[$iterm getMTerm] getName] [$net getName]
-        }
-    }
-    return $found
-}
-set connections [dict create]
-foreach inst [$block getInsts] {
-    dict set connections [$inst getName] [pin_nets $inst]
-}
 
 # Repair with only new and resized cells free to move
 remove_fillers
@@ -179,36 +165,21 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-# A cell whose pins changed nets, as a pin swap does, loses the wires of all its nets
-# In run 14 the router stopped on DRT-1231 at input A1 of four sg13g2_a22oi_1 cells, one at a time; dropping the
-# wires of every net on the cell let it past each of them.
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] eq [pin_nets $inst]} continue
-    incr swapped
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-    }
-}
-puts "sift_fe: $touched nets lose their wires for rerouting, all those of $swapped cells whose pins changed nets"
+puts "sift_fe: $touched nets lose their wires for rerouting"
 global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_congestion.rpt
 
-# Protect the changed nets from antennas on their global routes, fill, then route the changes
-# Each routing call starts again from the router's first pass, which reworks more than the changed nets: in run 13
-# the func repair's three calls of nine passes each ended on 125, 247 and 367 violations from the 295 it began with.
-# Diodes therefore go in on the global routes ahead of one routing call, which ends after pass 20, and at most one
-# more round follows for what the detailed wires still break.
+# Fill, route the changes, then protect them from antennas
+# Each routing call starts again from the router's first pass, which reworks more than the changed nets, so each
+# call ends after pass 20. Run 14 first put diodes in on the global routes ahead of the routing call, and the router
+# then stopped on DRT-1231 at one cell pin after another (sg13g2_a22oi_1 inputs A1, a scan flop's SCD), six times
+# over; the finishing stage's rounds, which put diodes in on the detailed wires, had routed clean. The diodes now
+# follow the routing in the same way, at most two rounds.
 set last_pass 20
 
 # Route, and mend a pin that the router finds no way into
-# In run 14 the func repair routed clean, and the antenna round that followed stopped in the router's first pass on
-# "[ERROR DRT-1231] Pin _158845_/A1 does not have access point". The wires of every net on each cell so named are
-# then dropped, their global routes kept, and the routing starts again, at most five times.
+# In run 14 the func repair's routing call stopped in the router's first pass on "[ERROR DRT-1231] Pin _158845_/A1
+# does not have access point". The wires of every net on each cell so named are then dropped, their global routes
+# kept, and the routing starts again, at most five times.
 proc route_changes {report} {
     global last_pass
     set block [ord::get_db_block]
@@ -242,15 +213,14 @@ proc route_changes {report} {
     }
 }
 
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 filler_placement $fill_cells
 check_placement -verbose
 route_changes $back_reports/eco_${mode}_drc.rpt
-if {[check_antennas]} {
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
     filler_placement $fill_cells
-    route_changes $back_reports/eco_${mode}_drc.rpt
+    route_changes $back_reports/eco_${mode}_drc_$round.rpt
 }
 global_connect
 require_supplies
