@@ -194,7 +194,7 @@ proc report_clock_trees {stage} {
     set area 0.0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(clkbuf|clkload|clkleaf|delaybuf|wire|macro_clock|.*_root_delay)} [$inst getName]]} {
+        if {[regexp {^(clkbuf|clkload|clkleaf|clksplit|delaybuf|wire|macro_clock|.*_root_delay)} [$inst getName]]} {
             set master [$inst getMaster]
             incr buffers
             set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]

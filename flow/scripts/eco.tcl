@@ -73,6 +73,10 @@ set output $::env(ECO_OUTPUT)
 # Time the extracted layout in one mode
 # The SPEF is read ahead of the constraints, so that the port budgets count from the extracted clock arrivals.
 open_stage $input
+# Repairs estimate the wires that they change at sign-off's RC corners, as the stages before do; in run 14 the func
+# repair estimated them at the platform's nominal figures, and capture mode then still read 52 pins over their slew
+# limit and 88 over their capacitance limit on the extracted layout.
+set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
 foreach {corner factor} $rc_corner_factors {
