@@ -86,6 +86,79 @@ proc open_back_stage {odb mode {tree_built 0}} {
     }
 }
 
+# Keep every clock net within the kit's fanout limit
+# In run 14 the tree builder gave pclk's 164 registers a tree two levels deep whose root, clkbuf_0_pclk, drove 32
+# buffers; sign-off's electrical check allows 8 on clocks too. A net that drives more than the cluster size is split
+# by halving its loads along the longer side of their box until each group is within it, and each group gets a
+# buffer at its centroid. The tree stage and the routed ECO both call it.
+proc split_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]]
+}
+proc wide_clock_net_count {} {
+    global cts_cluster_size
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > $cts_cluster_size} {
+            incr count
+        }
+    }
+    return $count
+}
+proc split_wide_clock_nets {} {
+    global cts_cluster_size cts_buffers
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+        if {[llength $loads] <= $cts_cluster_size} continue
+        set net_name [$net getName]
+        set sta_pins [dict create]
+        foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+            dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+        }
+        set groups [split_loads $loads $cts_cluster_size]
+        set index 0
+        foreach group $groups {
+            set cx 0.0
+            set cy 0.0
+            foreach load $group {
+                set cx [expr {$cx + [lindex $load 1] / [llength $group]}]
+                set cy [expr {$cy + [lindex $load 2] / [llength $group]}]
+            }
+            set pins [lmap load $group {dict get $sta_pins [lindex $load 0]}]
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $pins -location [list $cx $cy] \
+                -buffer_name "clksplit_${split}_$index" -net_name "${net_name}_split_$index"
+            incr index
+        }
+        puts "sift_fe: $net_name drove [llength $loads] clock loads; $index buffers now drive them"
+        incr split
+    }
+    puts "sift_fe: $split clock nets split to the fanout limit"
+}
+
 # Find the macros
 proc macro_insts {} {
     set found {}

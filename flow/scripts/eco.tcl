@@ -17,7 +17,10 @@ if {![info exists ::env(ECO_STEP)]} {
         exec openroad -no_splash -no_init -threads [sta::thread_count] -exit [info script] >@ stdout 2>@ stderr
     }
     set current $back_dir/10_finish.odb
-    foreach mode {func capture shift} {
+    # Func goes last: run 14's ECO, func first, met func setup at -0.122 ns on its own estimate, and sign-off of the
+    # final layout read -0.911 ns (u_bist.cmp_index to the macros' fail_addr registers, 83 endpoints) after the
+    # capture and shift rounds and their extraction. The last repair is now the one on the hardest target.
+    foreach mode {capture shift func} {
         run_step ECO_STEP extract ECO_INPUT $current
         run_step ECO_STEP repair ECO_INPUT $current ECO_MODE $mode ECO_OUTPUT $eco_dir/11_$mode.odb
         set current $eco_dir/11_$mode.odb
@@ -101,8 +104,11 @@ set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 puts "sift_fe: routed $mode mode: $slew_violations pins over their slew limit, $cap_violations over their capacitance limit"
 
+set wide_clocks [wide_clock_net_count]
+puts "sift_fe: routed $mode mode: $wide_clocks clock nets over the fanout limit"
+
 # Pass a clean layout on untouched
-if {$setup >= 0 && $hold >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+if {$setup >= 0 && $hold >= 0 && $slew_violations == 0 && $cap_violations == 0 && $wide_clocks == 0} {
     puts "sift_fe: $mode mode needs no repair"
     file copy -force $input $output
     exit
@@ -123,6 +129,10 @@ foreach net [$block getNets] {
 # Repair with only new and resized cells free to move
 remove_fillers
 global_route -start_incremental
+# A clock net over the fanout limit, as run 14's clkbuf_0_pclk with 32 loads, is split as in the tree stage.
+if {$mode eq "func"} {
+    split_wide_clock_nets
+}
 # Setup repair sizes, swaps pins and clones, but does not rebuffer: rebuffering builds each net's tree from its
 # global route, which the routed database does not give back whole for every net. In run 13 it stopped on RSZ-0074
 # ("found route to 1 pins, expected 7") on a horizontal filter input of seven pins, none of them a diode.
