@@ -31,3 +31,12 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 13_route_to_gds_S,c8e642f,2026-12-21,signoff,-1.650,,-0.204,,,,,signoff on H's finishing-stage layout: fails antenna 3 nets; electrical 84 slew and 77 capacitance at slow; slack func setup -1.650 and shift/capture hold -0.204; clocks tck slew 225.87 ps at typical; lvs 5 shorts; routing 23 shorts; drc unfinished when the machine was replaced
 13_route_to_gds_H2,c8e642f,2026-12-21,eco,-0.288,-0.30,0.031,,,,,H's finishing-stage layout with the ECO at sign-off's RC corners: -1.650 ns before repair; 87 buffers from repair_design; detailed routing lost with the machine
 13_route_to_gds_I,745b88e,2026-12-21,global_route,-0.644,-6.39,-0.193,0,,,,TopMetal1 tracks at 3.28 um; after repair on the global routes; detailed routing lost with the machine
+14_rebuild,832e84f,2026-12-21,place,-0.800,,,,,1333330,57.5,rebuilt from synthesis after the machine was replaced; TopMetal1 tracks at 3.28 um; ideal clocks; nominal wire figures
+14_rebuild,f995bf1,2026-12-21,repair,0.050,0.00,0.050,,,1397816,60.2,estimates at sign-off's RC corners; clock leaves pulled to their registers; after repair by mode at the placement estimate
+14_rebuild,f995bf1,2026-12-21,global_route,-0.686,-2.95,0.049,0,,1406084,60.6,no overflow; timing after repair on the global routes; 8 endpoints miss setup
+14_rebuild,f995bf1,2026-12-21,detail_route,,,,0,0,1406084,60.6,14 threads; 0 violations after pass 8 in 37 min
+14_rebuild,f995bf1,2026-12-21,finish,,,,,0,,,three antenna rounds (279 5 1 diodes); 1 antenna net left; 20 min
+14_rebuild_A,21d1cfc,2026-12-21,eco,-0.122,-0.10,0.030,,0,1408778,60.7,func then capture then shift; routed func -0.925 ns before repair at sign-off's corners; 0 routing violations and no antenna net; 48 min
+14_rebuild_A,21d1cfc,2026-12-21,signoff,-0.911,-29.13,0.036,,0,1408834,,signoff run --record on the final layout: 26 pass; open slack (func and bist setup -0.911 ns on 83 endpoints) and electrical (20 slew and 78 capacitance pins at slow; clkbuf_0_pclk fanout 32); rtl failed only on a leftover pending row
+14_rebuild_B,0809e3d,2026-12-21,eco,-0.115,-0.10,0.033,,0,1408972,60.7,side build from the same finishing-stage layout; capture then shift then func; pclk root split into four; routed func -1.139 ns before its repair; 0 routing violations; 36 min
+14_rebuild_B,0809e3d,2026-12-21,signoff,-0.613,-1.32,0.036,,0,1408972,,signoff run --record: SIGNOFF OPEN; 27 pass; open slack (func and bist setup -0.613 ns on 16 endpoints) and electrical (16 slew and 76 capacitance pins at slow); drc 0 markers

@@ -7,24 +7,29 @@ AXI4-Stream port. Four octaves share one datapath by time division, with fourtee
 and no frame store. An APB3 port holds the configuration and status, and an IEEE 1149.1 TAP starts
 the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz core clock.
 
-<img src="runs/12_place.png" width="240" alt="sift_fe placed, run 12">
+<img src="runs/14_routed.png" width="240" alt="sift_fe routed, run 14">
 
-**Status: not signed off.** The RTL and its testbench pass. The design is placed on an outline
-derived again from the cell area after the last RTL change, scan-stitched, clock-tree built,
-repaired in every mode and globally routed with no overflow (run 12). Detailed routing has not yet
-converged: the last complete attempt (run 12, G) fell to 1,792 violations in twelve passes, most
-of them on TopMetal1 and Metal5 over the two macro pairs that stand back to back, and then gained
-about 2% a pass. Global routing now derates TopMetal1 and Metal5 (f364e84, run 12, H), whose
-detailed routing had only begun at this stop. GDS, the routed ECO, the hand-off views and the full
-sign-off run are therefore still open. RTL freeze was declared at commit 3883835. One RTL change
-followed it, for a routing report: ed13d33 sends the BIST words to the SRAM wrappers as a kind and
-an index (design review D5, run 10). The flow's figures come from 59cb855 (run 12, F), 5206dcf
-(G, which adds a Metal4 blockage for detailed routing over the macros) and f364e84 (H); later
-commits change only records and documents.
+**Status: not signed off.** Run 14 built every stage again from synthesis, since the machine that
+held run 13's databases was replaced, and reached a routed GDS with no routing violation.
+`signoff run` ran in full on it: `SIGNOFF OPEN`, 27 checks passed, drc, lvs, routing, antenna,
+clocks, rtl and ir among them. Two checks stay open, each in `signoff/pending`: slack (func and bist
+setup misses by 0.613 ns on 16 endpoints at slow; hold is met everywhere) and electrical (16 pins
+over their slew limit and 76 over their capacitance limit at slow). The project's own misses there
+are the placed WNS (-0.800 ns against -0.46 ns) and static IR under BIST (4.20% against 2%).
+
+RTL freeze was declared at commit 3883835; one RTL change followed it, ed13d33, for a routing report
+(design review D5, run 10). Run 14 ran the back end through the finishing stage at f995bf1; its
+final layout (B) comes from the routed ECO of 0809e3d on that finishing-stage layout, in a side
+build. An earlier ECO of the same run (A, 21d1cfc) read -0.911 ns at sign-off. 2030cc2's
+clock-tree split was tested on the tree stage alone, so no run has yet taken the committed flow
+from synthesis to GDS in one go. Later commits change only records and documents.
+
+Issue 3 (first full pass to GDS and sign-off) is closed at this stop; what is still open stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the commit named in each row; the run records are in `runs/`.
+Figures come from the run named in each row; the run records are in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
@@ -34,28 +39,26 @@ Figures come from the commit named in each row; the run records are in `runs/`.
 | Bench runs | all pass, under 40 s together | 12 of 12 pass | 6248e37, `bash .ci/run` in a clean clone |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.8% branches | 6248e37, `bash .ci/run` in a clean clone |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 (86.7%), 17 of 20 (85%) | 6248e37, `bash .ci/run` in a clean clone |
-| Cells | about 33,000 (estimate), at most 99,000 synthesized | 67,221 without buffers and ties | ed13d33, run 10; unchanged in run 12 |
-| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2) from 1,243,393 um2 of cells; 52.82% starting utilization | 59cb855, run 12, `make utilization` |
-| Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.687 ns (miss) | 59cb855, run 12 |
-| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 707 to 708 flops (0.14%), 3 lockup latches | 5206dcf, run 12 global-route database, `make scan_chains` |
-| Scan shift and capture on the netlist | every chain, every macro's inputs observed | 16 chains flushed, 14 of 14 macros observed | 5206dcf, run 12 global-route database, `make scan_sim` |
-| Control outputs after reset, four-state | none unknown | none unknown in 76,398 samples | 5206dcf, `make xprop_sim` on the RTL |
-| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 1.903 ns slow, 0.814 ns fast | 5206dcf, run 12 global-route database, `make clock_offset` |
-| Port-register skew | within 500 ps of the mean with macros | within bounds at both corners | 5206dcf, run 12 global-route database, `make clock_offset` |
-| Func setup and hold after repair, placement estimate | not negative | setup +0.033 ns slow, hold +0.051 ns fast | 59cb855, run 12 |
-| Global route | no overflow | 0 overflow after two extra passes; after repair on the routes setup +0.040 ns, hold -0.016 ns (miss). With TopMetal1 and Metal5 derated: 0 overflow after five, setup -0.161 ns, hold -0.029 ns (miss) | 59cb855, run 12 F; f364e84, run 12 H |
-| Hold buffers | under 10% of cell area | 0.24% | 5206dcf, run 12 global-route database, `make hold_share` |
-| Static IR on BIST activity | 2% per rail | 14.67% on VDD, 2.61% on VSS (miss; the VDD figure is under investigation, see run 12) | 5206dcf, run 12 global-route database, `make ir_bist` |
-| Detailed routing | no violations | not converged: 2,338 violations after 17 passes (F), 1,792 after 12 passes (G), both stopped; H had begun at this stop | 59cb855, 5206dcf and f364e84, run 12 |
-| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | not yet run: no routed layout | |
+| Cells | about 33,000 (estimate), at most 99,000 synthesized | 67,223 without buffers and ties after scan stitching | run 14 |
+| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2) from 1,243,393 um2 of cells; 52.82% starting utilization | 59cb855, run 12, `make utilization`; 52.82% again in run 14 |
+| Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.800 ns (miss) | run 14 |
+| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 707 to 708 flops (0.14%), 3 lockup latches | run 14 B, `make scan_chains` on the final layout |
+| Scan shift and capture on the netlist | every chain, every macro's inputs observed | 16 chains flushed, 14 of 14 macros observed (47,749 bits) | run 14 B, `make scan_sim` on the final netlist |
+| Control outputs after reset, four-state | none unknown | none unknown in 76,398 samples | `make xprop_sim` on the RTL, run 14's session |
+| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 2.137 ns slow, 0.916 ns fast; port-register skew within bounds | run 14 B, `make clock_offset` on the final layout |
+| Clock-pin slew at typical | at most 150 ps | clocks check passes (run 13: 225.87 ps on tck pins) | run 14 B, `signoff run` |
+| Func setup and hold after repair, placement estimate at sign-off's RC corners | not negative | setup -0.049 ns slow before the last repair, +0.050 ns after; hold +0.050 ns fast | run 14 |
+| Global route | no overflow | 0 overflow; after repair on the routes setup -0.686 ns (8 endpoints, miss), hold +0.049 ns | run 14 |
+| Detailed routing | no violations | 0 after pass 8 (37 minutes, 14 threads); finishing stage 0 violations, 1 antenna net; final layout 0 violations, no antenna net | run 14 |
+| Routed ECO | setup and hold met | func setup -1.139 ns before its repair, -0.115 ns after on the ECO's estimate, -0.613 ns at sign-off (16 endpoints, miss); 0 routing violations | run 14 B |
+| Hold buffers | under 10% of cell area | 0.53% | run 14 B, `make hold_share` on the final layout |
+| Static IR on BIST activity | 2% per rail | 4.20% on VDD, 2.42% on VSS (miss) | run 14 B, `make ir_bist` on the final layout |
+| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | SIGNOFF OPEN: 27 checks pass, drc with 0 markers, lvs, routing, antenna, clocks, rtl, power (121.9 mW on the workload) and ir (0.77%) among them; slack (func and bist setup -0.613 ns on 16 endpoints, hold met everywhere) and electrical (16 pins over slew, 76 over capacitance at slow) open | run 14 B, `signoff run --record` |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
 reported against the estimate rather than used to choose SCALES.
 
-Open items stand in `signoff/pending`, each with its figure and cause. Since no routed layout
-exists yet, the list holds the project's own misses only. `signoff run --only
-size,structure,equiv,rtl,crossings,placement,macros,grid` passed on run 12's repaired global-route
-database (F), given in place of the final layout; that is no sign-off of the final layout.
+Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Using the repository
 
@@ -79,7 +82,10 @@ command, which CI runs through `.ci/run`, is:
 | `make signoff` | every result from a clean checkout to GDS, then the full sign-off run |
 
 Each stage writes its database under `build/` and runs again only when the content of its inputs
-changes.
+or its command line changes. The flow uses 8 threads up to global routing and 14 for detailed
+routing, the finishing stage and the ECO (`FLOW_THREADS`, `BACK_THREADS`, `BACK_ROUTE_THREADS`);
+the detailed router repeats its result only at the same count. In run 14 the stages from synthesis to GDS
+took about 2 hours 15 minutes in all on this machine, and a full sign-off run (`-j 8`) 41 minutes.
 
 ## Documents
 
