@@ -133,7 +133,7 @@ The net left is ``u_datapath.u_hfilter.window[3]`` (Metal2 at a nand2 input, cum
 Routed ECO
 ----------
 
-The ECO at sign-off's RC corners (c8e642f) first stopped twice in its func routing call:
+The ECO at sign-off's RC corners (c8e642f) first stopped in its func routing call, twice over:
 
 .. code-block:: text
 
@@ -170,7 +170,7 @@ placed_func_wns row since run 12. Hold repair put in 6, 2 and 3 buffers in func,
 mode. repair_design in func mode put in 69 buffers, yet capture mode still read 52 pins over their
 slew limit and 88 over their capacitance limit on the next extraction: the repairs had estimated
 the wires they changed at the platform's nominal figures, not at sign-off's corners. The ECO's
-repairs now set the corner figures too (2030cc2); that change has not been through a run.
+repairs now set the corner figures too (2030cc2); B below went through it.
 
 Routing calls, violations after each pass:
 
@@ -190,15 +190,12 @@ antenna net by the router's check; cell area 1,408,778 um2, 60.7% of the rows. E
 leads its register leaves by at least 2.205 ns at slow and 0.910 ns at fast on the extracted
 layout (u_ring_mem_0).
 
-.. image:: 14_routed.png
-   :width: 480
-
 Sign-off of the finishing-stage layout
 --------------------------------------
 
 While the ECO ran, sign-off ran on the finishing-stage layout (10_finish, before the ECO), put in a
 copy of the build as the final layout, with its GDS streamed by the flow's script: ``signoff run
-signoff/sift_fe.toml -j 4`` at 6bd648b, not recorded, 94 minutes beside the ECO. Verdict:
+signoff/sift_fe.toml -j 4`` at 6bd648b, not recorded, about 95 minutes beside the ECO. Verdict:
 
 .. code-block:: text
 
@@ -224,7 +221,8 @@ signoff/sift_fe.toml -j 4`` at 6bd648b, not recorded, 94 minutes beside the ECO.
   44 more). equiv (the final netlist against the synthesized one, 6 of 6) and gatesim (24 of 24
   bench runs on both netlists) passed on the same layout. In the RTL kp_tlast is
   ``entry_last[0]``, itself bit 64 of the output queue's first entry. Run 13's sign-off passed
-  rtl on the same RTL. The cause is not settled; the item stands in ``signoff/pending``.
+  rtl on the same RTL. The cause is not settled; the item stood in ``signoff/pending`` until both
+  final layouts below passed rtl.
 - record: the run was not recorded.
 
 The fanout miss comes from the tree: the builder gave pclk's 164 registers a tree two levels deep
@@ -234,10 +232,10 @@ box, a buffer at each group's centroid (2030cc2). A test of the tree stage from 
 database, in a side build, split clknet_0_pclk into four groups and left no clock net over 8;
 pclk's arrival spread fell to 0.013 ns at slow. The change has not been through a full run.
 
-Sign-off of the final layout
+Sign-off of A's final layout
 ----------------------------
 
-``signoff run signoff/sift_fe.toml -j 8 --record`` at b00ad96 on the final layout, 44 minutes
+``signoff run signoff/sift_fe.toml -j 8 --record`` at b00ad96 on the ECO's final layout (A), 44 minutes
 beside the CI rehearsal and a second ECO:
 
 .. code-block:: text
@@ -327,6 +325,11 @@ stop's pending list, 41 minutes; drc took 40 of them and passed with 0 markers:
 - rtl 7 of 7, lvs 10 of 10, routing, antenna, clocks, ir and power pass, as on A.
 
 B's final layout is the one that the run records and ``signoff/pending`` give as run 14's final.
+Its picture:
+
+.. image:: 14_routed.png
+   :width: 480
+
 The project's own checks on it, in the side work tree:
 
 .. code-block:: text
