@@ -69,6 +69,8 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
+`bash .ci/run` in a clean clone with an empty HOME passed in 16.1 minutes at 826ea9f.
+
 | Target | What it does |
 |---|---|
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
