@@ -475,16 +475,44 @@ module sfe_grad_ring
     end
   end
 
-  // Pick the sample from the read data registers
-  logic [15:0] picked;
+  // Pick the sample from the read data registers, one macro pair at a time
+  // The gradient SRAMs stand in pairs across the channels of the east macro column, about 800 um apart, and a
+  // pick over all six in one cycle took three such hops: routed run 15e read -2.909 ns on smp_data. Each pair's
+  // pick is registered next to its pair, and the three are merged a cycle later. Valid, weight and last follow
+  // with the same delay, so the sample stream keeps its order and its timing relative to itself.
+  logic [15:0] pair_pick [3];
+  logic [15:0] pair_q [3];
+  logic        pair_valid;
+  logic [7:0]  pair_weight;
+  logic        pair_last;
 
   always_comb begin
-    picked = '0;
-    for (int m = 0; m < 6; m++) begin
-      for (int l = 0; l < 4; l++) begin
-        if (select_word[4*m + l]) begin
-          picked = picked | grad_rdata[64*m + 16*l +: 16];
+    for (int p = 0; p < 3; p++) begin
+      pair_pick[p] = '0;
+      for (int h = 0; h < 2; h++) begin
+        for (int l = 0; l < 4; l++) begin
+          if (select_word[4*(2*p + h) + l]) begin
+            pair_pick[p] = pair_pick[p] | grad_rdata[64*(2*p + h) + 16*l +: 16];
+          end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_weight <= '0;
+      pair_last <= 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        pair_q[p] <= '0;
+      end
+    end else begin
+      pair_valid <= select_valid;
+      pair_weight <= select_weight;
+      pair_last <= select_last;
+      for (int p = 0; p < 3; p++) begin
+        pair_q[p] <= pair_pick[p];
       end
     end
   end
@@ -496,10 +524,10 @@ module sfe_grad_ring
       smp_weight <= '0;
       smp_last <= 1'b0;
     end else begin
-      smp_valid <= select_valid;
-      smp_data <= picked;
-      smp_weight <= select_weight;
-      smp_last <= select_last;
+      smp_valid <= pair_valid;
+      smp_data <= pair_q[0] | pair_q[1] | pair_q[2];
+      smp_weight <= pair_weight;
+      smp_last <= pair_last;
     end
   end
 

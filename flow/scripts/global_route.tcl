@@ -38,39 +38,59 @@ proc require_overflow {report} {
     }
 }
 
-if {$step eq "route"} {
-    open_back_stage $back_dir/7_repair.odb func 1
-
-    # Layers and their headroom
-    # Metal2 keeps 30% of its tracks free and Metal3 15%, because the detailed router, given the full layers, left
-    # 98,692 violations after its first pass, two thirds of them on Metal2. A five-pass probe with these figures
-    # left 1 overflow, as with none derated, and used 201,591 Metal2 resources against 264,028 in the full stage
-    # with none derated. Derating Metal2 by half and Metal3 by 30% left 56, which 30 more passes did not clear.
-    # TopMetal1 keeps half its tracks free and Metal5 15%: with both at full capacity the detailed router stalled
-    # at about 1,800 violations, most of them signal against signal on TopMetal1 and Metal5 over the two macro
-    # pairs that stand back to back in the upper half (run 12, G). With this derating the global routes over those
-    # pairs took 207,844 um2 of TopMetal1 guides against 743,671, with no overflow (run 12, H). The floorplan now
-    # lays TopMetal1 tracks at 3.28 um instead of 2.28 um, so 0.3 keeps H's capacity of about 0.22 tracks a micron.
-    # In run 15 the router left 25 overflow after 50 extra iterations (36 minutes), every one of them on Metal3
-    # and Metal5 in one column of routing cells at x 475 um, the mouth of the channel between u_ring_mem_2 and
-    # u_ring_mem_3, at one or two tracks a cell, and it proposed a Metal3 derating of 11%. Both horizontal layers
-    # now keep 10% free.
-    set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.0 Metal5 0.10 TopMetal1 0.3}
-    # Route clock nets on Metal4 and above, the layers whose RC the tree stage estimates with
-    # In run 15 the register tree's trunk routed on the lower layers around the channel mouths, each stage took
-    # about 0.25 pF and 0.4 ns at fast, and hold on the global routes read -2.479 ns against -0.189 ns at the tree
-    # stage, with the gates' tree arriving 2.9 ns ahead of the registers' tree.
+# Layers and their headroom, set in every session that routes
+# Metal2 keeps 30% of its tracks free and Metal3 15%, because the detailed router, given the full layers, left
+# 98,692 violations after its first pass, two thirds of them on Metal2. A five-pass probe with these figures
+# left 1 overflow, as with none derated, and used 201,591 Metal2 resources against 264,028 in the full stage
+# with none derated. Derating Metal2 by half and Metal3 by 30% left 56, which 30 more passes did not clear.
+# TopMetal1 keeps half its tracks free and Metal5 15%: with both at full capacity the detailed router stalled
+# at about 1,800 violations, most of them signal against signal on TopMetal1 and Metal5 over the two macro
+# pairs that stand back to back in the upper half (run 12, G). With this derating the global routes over those
+# pairs took 207,844 um2 of TopMetal1 guides against 743,671, with no overflow (run 12, H). The floorplan now
+# lays TopMetal1 tracks at 3.28 um instead of 2.28 um, so 0.3 keeps H's capacity of about 0.22 tracks a micron.
+# In run 15 the router left 25 overflow after 50 extra iterations (36 minutes), every one of them on Metal3
+# and Metal5 in one column of routing cells at x 475 um, the mouth of the channel between u_ring_mem_2 and
+# u_ring_mem_3, at one or two tracks a cell, and it proposed a Metal3 derating of 11%. Both horizontal layers
+# now keep 10% free.
+# Clock nets route on Metal4 and above, the layers whose RC the tree stage estimates with. In run 15 the register
+# tree's trunk routed on the lower layers around the channel mouths, each stage took about 0.25 pF and 0.4 ns at
+# fast, and hold on the global routes read -2.479 ns against -0.189 ns at the tree stage, with the gates' tree
+# arriving 2.9 ns ahead of the registers' tree.
+proc set_route_layers {} {
+    global min_routing_layer max_routing_layer clock_wire_layer
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
+    set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.0 Metal5 0.10 TopMetal1 0.3}
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+}
+
+# Route the clock nets first, then the signals around them, each pass in a session of its own
+# Routed together, the register tree's trunk in the column channel lost the channel's tracks to signals and
+# detoured through the logic strip (run 15d: hold -1.629 ns before repair). Routed alone, the clock nets keep a
+# straight trunk (run 15e). In 15e the signal pass did not count the clocks' tracks as used, and the detailed
+# router took 20 passes and lengthened signal nets: the gradient ring's select net behind _62946_ went from
+# 0.290 pF on the global routes to 0.512 pF extracted. The router reads its capacities once a session, from the
+# obstructions then in the database, so the signal pass runs in a session of its own, with a thin obstruction
+# along each clock guide on Metal4 and above, one wire wide, taking one track in each routing cell that the clock
+# passes. The obstructions are removed before the database is saved.
+if {$step eq "route" && ![info exists ::env(GRT_PASS)]} {
+    foreach pass {clocks signals} {
+        puts "sift_fe: global route, $pass pass"
+        set ::env(GRT_PASS) $pass
+        exec openroad -no_splash -no_init -threads [sta::thread_count] -exit [info script] >@ stdout 2>@ stderr
+    }
+    exit
+} elseif {$step eq "route" && $::env(GRT_PASS) eq "clocks"} {
+    open_back_stage $back_dir/7_repair.odb func 1
+    set_route_layers
 
     # Keep signals off Metal4 over the macros
     # The macros' Metal4 obstructions are upright bars with 3.3 um gaps, where their supply pins and the SRAM grid's
     # Via4 pads also lie. The detailed router put signal wires in the gaps: after eleven passes 1,965 of the 2,522
     # violations left were signal wires against VDD or VSS there, mostly Metal4 shorts (run 12). Global routing
     # already kept them free, so the blockage binds the detailed router. Over a macro, signals cross on Metal5 and
-    # TopMetal1; the macros' signal pins are on Metal2 and stay reachable.
+    # TopMetal1; the macros' signal pins are on Metal2 and stay reachable. The blockages stay in the database.
     set block [ord::get_db_block]
     set metal4 [[ord::get_db_tech] findLayer Metal4]
     set blocked 0
@@ -82,23 +102,14 @@ if {$step eq "route"} {
     }
     puts "sift_fe: Metal4 blocked for signals over $blocked macros"
 
-    # Route
-    # The router is allowed to finish, so that the congestion report is written. The next step judges it.
+    # Route the clock nets alone
     pin_access
-    file delete $back_reports/grt_congestion.rpt
-
-    # Route the clock nets first, then the signals with the clocks held back
-    # Routed together, the register tree's trunk in the column channel lost the channel's tracks to signals and
-    # detoured through the logic strip (run 15d: hold -1.629 ns before repair). Routed alone, the clock nets keep
-    # a straight trunk. The signal pass does not count the clocks' tracks as used; the detailed router resolves
-    # what the two passes share.
-    set block [ord::get_db_block]
-    set clock_nets {}
+    set clock_nets 0
     set signal_nets {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         if {[$net getSigType] eq "CLOCK"} {
-            lappend clock_nets $net
+            incr clock_nets
         } else {
             lappend signal_nets $net
         }
@@ -107,10 +118,56 @@ if {$step eq "route"} {
         $net setSpecial
     }
     global_route -allow_congestion
-    puts "sift_fe: [llength $clock_nets] clock nets routed first"
     foreach net $signal_nets {
         $net clearSpecial
     }
+    puts "sift_fe: $clock_nets clock nets routed first"
+    save_stage $back_dir/8_0_clocks.odb
+    exit
+} elseif {$step eq "route" && $::env(GRT_PASS) eq "signals"} {
+    open_back_stage $back_dir/8_0_clocks.odb func 1
+    set_route_layers
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+
+    # Take the clocks' tracks out of the signals' capacity
+    set lowest [[$tech findLayer $clock_wire_layer] getRoutingLevel]
+    set held [dict create]
+    set obstructions {}
+    set clock_nets {}
+    set guided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+        lappend clock_nets $net
+        if {[llength [$net getGuides]] > 0} {
+            incr guided
+        }
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {[$layer getRoutingLevel] < $lowest} continue
+            set box [$guide getBox]
+            set half [expr {[$layer getWidth] / 2}]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+                set rect [list [$box xMin] [expr {$middle - $half}] [$box xMax] [expr {$middle + $half}]]
+            } else {
+                set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+                set rect [list [expr {$middle - $half}] [$box yMin] [expr {$middle + $half}] [$box yMax]]
+            }
+            set key "[$layer getName] $rect"
+            if {[dict exists $held $key]} continue
+            dict set held $key 1
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$rect]
+        }
+    }
+    puts "sift_fe: [llength $obstructions] clock guide tracks held for the signal pass"
+    if {[llength $clock_nets] == 0 || [llength $obstructions] == 0} {
+        error "sift_fe: the clock pass left no clock guides on $clock_wire_layer or above"
+    }
+
+    # Route the signals with the clock nets held
+    pin_access
+    file delete $back_reports/grt_congestion.rpt
     foreach net $clock_nets {
         $net setSpecial
     }
@@ -118,11 +175,24 @@ if {$step eq "route"} {
     foreach net $clock_nets {
         $net clearSpecial
     }
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set kept 0
+    foreach net $clock_nets {
+        if {[llength [$net getGuides]] > 0} {
+            incr kept
+        }
+    }
+    if {$kept != $guided} {
+        error "sift_fe: $guided clock nets had guides before the signal pass and $kept after it"
+    }
     puts "sift_fe: global route overflow [report_overflow $back_reports/grt_congestion.rpt]"
     if {![file exists $back_reports/grt_congestion.rpt]} {
         close [open $back_reports/grt_congestion.rpt w]
     }
     save_stage $back_dir/8_1_grt.odb
+    exit
 } elseif {$step eq "repair"} {
     require_overflow $back_reports/grt_congestion.rpt
     open_back_stage $back_dir/8_1_grt.odb func 1
