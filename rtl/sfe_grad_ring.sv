@@ -257,6 +257,25 @@ module sfe_grad_ring
     end
   end
 
+  // Decode the macro of each group of four positions once a window
+  // The select registers stand beside their macros, so the sum and modulo of the macro index are taken out of
+  // the per-cycle select path. group_macro[g] is one-hot in (setup_macro + g) mod 6, loaded with setup_macro.
+  logic [5:0] group_macro [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 3; g++) begin
+        group_macro[g] <= 6'(1) << g;
+      end
+    end else begin
+      for (int g = 0; g < 3; g++) begin
+        for (int m = 0; m < 6; m++) begin
+          group_macro[g][m] <= (4'(first_macro) + 4'(g) == 4'(m)) || (4'(first_macro) + 4'(g) == 4'(m + 6));
+        end
+      end
+    end
+  end
+
   // Address three consecutive words, so three macros from the first one on
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,8 +429,7 @@ module sfe_grad_ring
   // Select the samples in window order
   logic [3:0]  gen_index;
   logic [3:0]  gen_position;
-  logic [3:0]  gen_macro_sum;
-  logic [2:0]  gen_macro;
+  logic [5:0]  position_macro;
   logic [2:0]  gen_col_dist;
   logic [2:0]  gen_row_dist;
   logic [3:0]  next_row;
@@ -425,8 +443,16 @@ module sfe_grad_ring
   assign gen_index = arriving ? 4'd0 : gen_col;
   assign next_row = arriving ? rows_arrived : gen_row;
   assign gen_position = 4'(first_lane) + gen_index;
-  assign gen_macro_sum = 4'(setup_macro) + 4'(gen_position[3:2]);
-  assign gen_macro = (gen_macro_sum >= 4'd6) ? 3'(gen_macro_sum - 4'd6) : gen_macro_sum[2:0];
+
+  // Position 12 and above comes only with gen_load low
+  always_comb begin
+    case (gen_position[3:2])
+      2'd0: position_macro = group_macro[0];
+      2'd1: position_macro = group_macro[1];
+      default: position_macro = group_macro[2];
+    endcase
+  end
+
   assign gen_col_dist = (gen_index >= 4'd4) ? 3'(gen_index - 4'd4) : 3'(4'd4 - gen_index);
   assign gen_row_dist = (next_row >= 4'd4) ? 3'(next_row - 4'd4) : 3'(4'd4 - next_row);
 
@@ -468,7 +494,7 @@ module sfe_grad_ring
       // Decode macro and lane together, so the pick is a single AND-OR level per bit
       for (int m = 0; m < 6; m++) begin
         for (int l = 0; l < 4; l++) begin
-          select_word[4*m + l] <= gen_load && gen_macro == 3'(m) && gen_position[1:0] == 2'(l);
+          select_word[4*m + l] <= gen_load && position_macro[m] && gen_position[1:0] == 2'(l);
         end
       end
       select_weight <= WEIGHT[8 * (5 * gen_col_dist + gen_row_dist) +: 8];
