@@ -286,6 +286,29 @@ Implementation findings
        a net that takes a port's name. The other 95 registers and DRT-1231 were not traced. The
        ECO now puts diodes in after routing and retries routing on DRT-1231.
      - Not yet: the rtl check needs a final layout
+   * - D12
+     - Routed run 15e read func setup -2.909 ns on the gradient ring's smp_data before any ECO.
+       The pick of one 16-bit sample out of six gradient SRAMs' read data took three hops of
+       about 800 um in one cycle (select register to the macro pair, the AND-OR across the pairs,
+       the sample register), on nets of 0.3 to 0.5 pF behind single-strength cells.
+     - high
+     - Each macro pair's pick is registered beside its pair, and the three results are merged a
+       cycle later. Valid, weight and last are delayed with them, so the orientation engine sees
+       the same sample stream one cycle later. The select registers then stood beside their
+       macros, behind the per-cycle sum and modulo of the macro index (-0.626 ns at placement),
+       so the macro of each group of four positions is now decoded once a window (c139ee0).
+     - Bench, mutants and coverage at 1d0059a; bench at c139ee0; run 16
+   * - D13
+     - With the clock nets routed first (run 15e), the signal pass of the global route did not
+       count the clocks' tracks. Signal nets then routed longer in detail than on the global
+       routes (0.290 pF against 0.512 pF extracted on one gradient ring net), and the detailed
+       router took 20 passes.
+     - medium
+     - The signal pass runs in a session of its own, with a one-wire obstruction along each
+       clock guide on Metal4 and above, removed before the database is saved. On run 15e's
+       placement the global routes then read -2.231 ns before repair and -0.371 ns after, with
+       the gradient ring's smp_data worst, as the routed layout had shown.
+     - Run 16
 
 Review of the changed clocking and kernels
 ------------------------------------------

@@ -339,6 +339,8 @@ is high only in Shift-IR and Shift-DR.
      - 156 bits, shifted out from bit 0: bit 0 done, bit 1 pass, bits 2..15 fail of macros 0 to 13,
        bits 16+10i to 25+10i the first failing address of macro i. Zero until done
 
-Capture-IR loads 0101. Macros are numbered ring0..ring3 (0 to 3), dog0..dog3 (4 to 7) and
+Capture-IR loads 0101. Capture-DR loads the IDCODE value, the current start request for
+BIST_CTRL, the result for BIST_STATUS and 0 for BYPASS. Reaching Test-Logic-Reset through TMS has
+the same effect as trst_n. Macros are numbered ring0..ring3 (0 to 3), dog0..dog3 (4 to 7) and
 grad0..grad5 (8 to 13). A run takes under 12,000 clk cycles from its start to done, and pix_tready
 is low while it runs. The memories' contents are lost, which frames do not depend on.

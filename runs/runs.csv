@@ -49,3 +49,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 15e_closure,2640a8d,2026-12-22,global_route,-0.109,-0.18,-0.036,0,,1422533,61.3,clock nets routed first and held while the signals route; after repair on the routes (before: -2.514 and -0.042); run by hand on run 15's tree-stage database
 15e_closure,2640a8d,2026-12-22,detail_route,-2.909,-19.28,-0.127,,7,1422533,61.3,run by hand at 14 threads; 20 passes in 57 min; timing from the extracted routes at sign-off's RC corners before any ECO; 795 pins over slew and 397 over capacitance at slow
 15e_closure,2640a8d,2026-12-22,finish,,,,,86,,,run by hand at 10 threads; 253 antenna nets and 546 diodes; first routing round at 86 violations after eight passes when stopped
+15f_closure,1d0059a,2026-12-22,global_route,-0.371,-0.61,-0.037,0,,1422827,61.3,signal pass with the clocks' tracks held (one-wire obstruction along each clock guide on Metal4 and above); after repair (before: -2.231 and -0.042); run by hand on run 15e's tree-stage database (RTL before 1d0059a); worst u_keypoint.u_grad_ring.smp_data as on 15e's routed layout
