@@ -40,10 +40,10 @@ the model gives.
 Bench frames
 ------------
 
-Every frame is the sum of a mid-grey base, a hash noise and a few layers of blobs, clamped to
-0..255. All arithmetic is on integers. Every operand of ``/`` and ``mod`` is non-negative, so the
-usual truncating division of SystemVerilog gives the same results as the floor division of the
-model.
+Every frame but rings (below) is the sum of a mid-grey base, a hash noise and a few layers of
+blobs, clamped to 0..255. All arithmetic is on integers. Every operand of ``/`` and ``mod`` is
+non-negative, so the usual truncating division of SystemVerilog gives the same results as the
+floor division of the model.
 
 Noise
 ^^^^^
@@ -263,6 +263,26 @@ Use these pixels to check an implementation of the formulas:
      - -48
      - 78
 
+Rings
+^^^^^
+
+A point is a candidate at both levels only when its DoG values at levels 0 to 3 go low, high, low,
+high, or the reverse. No blob layer gives that, and no frame above has such a point. The rings
+pattern has no noise and no layers. It places a target every 128 columns on row 48, the first at
+column 64, and its pixel is::
+
+   dx = (x mod 128) - 64
+   dy = y - 48
+   r  = floor(sqrt(dx * dx + dy * dy))
+   pixel = P[r] if r < 46, else 128
+
+The 46 ring pixels P come from ``tests/cases/rings.hex``. ``model/ring_profile.py`` measures how
+each ring moves octave 3's DoG values around the target, fits the rings so that the centre is a
+level-1 maximum above a level-2 minimum with the largest margin it can find, and writes the file.
+Run it again only if the model's kernels change, then run ``model/gen_cases.py``. In a 128 x 96
+frame the target gives octave 3's only candidates, level 1 with v = 29 and level 2 with v = -33,
+both at (8, 6).
+
 Cases
 -----
 
@@ -352,6 +372,14 @@ flag and the counts below. Its frame number depends on the run.
      - 0
      - 4493 minus dropped
      - more than 0
+   * - rings_128x96
+     - rings
+     - 128 x 96
+     - 0x008
+     - whole
+     - 0
+     - 38
+     - 0
 
 Note that after rst_n the active configuration is 1280 x 800 with contrast 0x040, so you must
 commit FRAME_SIZE and CONTRAST before the first frame of a case.
@@ -391,6 +419,8 @@ Load a file into a ``logic [63:0]`` array with ``$readmemh``. Word 0 is N, and w
 records. For the band case, N is the model's candidate count, so the records received plus the
 dropped count of the end-of-frame record must equal N. The same holds for texture_1280x304_c010,
 which ``model/gen_cases.py`` lists apart from the other cases because its queues overflow.
+``tests/cases/rings.hex`` is not a record file. It holds the ring pixels of the rings pattern, one
+byte a line after two comment lines.
 
 Workload
 --------
@@ -604,8 +634,10 @@ table says otherwise, that the records of every frame equal the expected file as
        Register reads, PSLVERR cases
      - R4
    * - dense_band
-     - band_256x96
-     - Dropped count above 0, every record in the expected set, records plus dropped equal N
+     - band_256x96, then rings_128x96 after a commit
+     - Dropped count above 0, every record in the expected set, records plus dropped equal N.
+       Then a point found at both levels, whose level-2 candidate the extremum sends a cycle late
+       with its column counted back by one more, gives both records
      - R1
    * - stall
      - dots_256x96, kp_tready low for stretches of two octave-0 row steps or more

@@ -1,11 +1,20 @@
 """Bench frame patterns"""
 
+import math
 from dataclasses import dataclass
+from functools import cache
+from pathlib import Path
 
 import numpy as np
 
 MASK32 = 0xFFFFFFFF
 BASE = 128
+
+# Ring targets sit every RING_PITCH columns on row RING_ROW, the first at column RING_PITCH / 2
+ROOT = Path(__file__).resolve().parent.parent
+RINGS_PATH = ROOT / "tests" / "cases" / "rings.hex"
+RING_PITCH = 128
+RING_ROW = 48
 
 
 @dataclass(frozen=True)
@@ -27,6 +36,7 @@ class Pattern:
     layers: tuple
     first_row: int = 0
     last_row: int = 799
+    rings: bool = False
 
 
 TEXTURE = Pattern("texture", (
@@ -40,7 +50,9 @@ DOTS = Pattern("dots", (Layer(8, 5, 0, 0, 6, 6, 48),))
 
 BAND = Pattern("band", (Layer(6, 4, 0, 0, 6, 6, 48),), first_row=40, last_row=55)
 
-PATTERNS = {pattern.name: pattern for pattern in (TEXTURE, DOTS, BAND)}
+RINGS = Pattern("rings", (), rings=True)
+
+PATTERNS = {pattern.name: pattern for pattern in (TEXTURE, DOTS, BAND, RINGS)}
 
 
 def noise(x, y):
@@ -68,8 +80,37 @@ def blob(layer, x, y):
     return -value if strip & 1 else value
 
 
+@cache
+def ring_levels():
+    """Pixel of every ring of a target, from the generated file."""
+    lines = RINGS_PATH.read_text().splitlines()
+    return tuple(int(line, 16) for line in lines if line and not line.startswith("//"))
+
+
+def ring_radius(dx, dy):
+    """Integer square root of dx^2 + dy^2, elementwise."""
+    square = dx * dx + dy * dy
+    radius = np.floor(np.sqrt(square)).astype(np.int64)
+    radius -= radius * radius > square
+    radius += (radius + 1) * (radius + 1) <= square
+    return radius
+
+
+def ring_image(levels, width, height):
+    """Frame of ring targets with the given ring pixels and no noise."""
+    y, x = np.mgrid[0:height, 0:width].astype(np.int64)
+    radius = ring_radius(x % RING_PITCH - RING_PITCH // 2, y - RING_ROW)
+    picture = np.full((height, width), BASE, dtype=np.int64)
+    inside = radius < len(levels)
+    picture[inside] = np.asarray(levels, dtype=np.int64)[radius[inside]]
+    return picture
+
+
 def pixel(pattern, x, y):
     """One pixel, computed the way the testbench computes it."""
+    if pattern.rings:
+        radius = math.isqrt((x % RING_PITCH - RING_PITCH // 2) ** 2 + (y - RING_ROW) ** 2)
+        return ring_levels()[radius] if radius < len(ring_levels()) else BASE
     value = BASE + noise(x, y)
     if pattern.first_row <= y <= pattern.last_row:
         value += sum(blob(layer, x, y) for layer in pattern.layers)
@@ -99,6 +140,8 @@ def _blob_array(layer, x, y):
 
 def image(pattern, width, height):
     """Whole frame as an int64 array [row, column]."""
+    if pattern.rings:
+        return ring_image(ring_levels(), width, height)
     y, x = np.mgrid[0:height, 0:width].astype(np.int64)
     value = BASE + _noise_array(x, y)
     inside = (y >= pattern.first_row) & (y <= pattern.last_row)

@@ -53,6 +53,7 @@ CASES = (
     Case("band_256x96", "band", 256, 96, 0x050),
     Case("short_128x96", "texture", 128, 96, 0x050, short_lines=((40, 20),)),
     Case("cut_128x96", "texture", 128, 96, 0x050, lines_sent=72),
+    Case("rings_128x96", "rings", 128, 96, 0x008),
 )
 
 # Queues overflow in these, unlike the density rule that CASES keeps

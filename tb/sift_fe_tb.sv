@@ -622,7 +622,33 @@ module sift_fe_tb;
     endtask
 
     // Bench frames: mid-grey, hash noise and layers of biquadratic blobs
-    typedef enum int {TEXTURE, DOTS, BAND} pattern_t;
+    typedef enum int {TEXTURE, DOTS, BAND, RINGS} pattern_t;
+
+    // Ring targets every 128 columns on row 48, the first at column 64
+    int ring_levels [0:63];
+    int ring_count = 0;
+
+    task automatic load_rings();
+        foreach (ring_levels[i])
+            ring_levels[i] = -1;
+        $readmemh("tests/cases/rings.hex", ring_levels);
+        while (ring_count < 64 && ring_levels[ring_count] >= 0)
+            ring_count++;
+        if (ring_count == 0)
+            fail("cannot read the ring pixels from tests/cases/rings.hex");
+    endtask
+
+    function automatic logic [7:0] ring_pixel(int x, int y);
+        int dx;
+        int dy;
+        int radius;
+        dx = x % 128 - 64;
+        dy = y - 48;
+        radius = 0;
+        while (radius < ring_count && (radius + 1) * (radius + 1) <= dx * dx + dy * dy)
+            radius++;
+        return (radius < ring_count) ? 8'(ring_levels[radius]) : 8'd128;
+    endfunction
 
     function automatic int noise_at(int x, int y);
         logic [31:0] h;
@@ -678,6 +704,8 @@ module sift_fe_tb;
 
     function automatic logic [7:0] pixel_value(pattern_t pattern, int x, int y);
         int value;
+        if (pattern == RINGS)
+            return ring_pixel(x, y);
         value = 128 + noise_at(x, y);
         for (int layer = 0; layer < ((pattern == TEXTURE) ? 4 : 1); layer++)
             value += layer_term(pattern, layer, x, y);
@@ -747,6 +775,7 @@ module sift_fe_tb;
             "short_128x96":         return '{name, TEXTURE, 128, 96, 12'h050};
             "cut_128x96":           return '{name, TEXTURE, 128, 96, 12'h050};
             "texture_1280x304_c010": return '{name, TEXTURE, 1280, 304, 12'h010};
+            "rings_128x96":         return '{name, RINGS, 128, 96, 12'h008};
             default: begin
                 fail($sformatf("no case %s", name));
                 return '{name, TEXTURE, 128, 96, 12'h050};
@@ -1050,7 +1079,7 @@ module sift_fe_tb;
             fail($sformatf("staging FRAME_SIZE changed to 0x%08h", data));
     endtask
 
-    // A band that overflows the octave-0 queue
+    // A band that overflows the octave-0 queue, then a point found at both levels
     task automatic run_dense_band();
         watchdog_cycles = 200_000;
         release_resets();
@@ -1061,6 +1090,16 @@ module sift_fe_tb;
         if (eof_count > 0 && closed_frames[0].eof[47:32] == 0)
             fail("no candidate dropped in the band");
         check_status(1, 0, 0, "after the band");
+
+        // Send the ring target, whose centre is an octave-3 candidate at both levels
+        // The extremum holds back the level-2 candidate of such a point for a cycle and takes one more
+        // off its column, a path that no other frame's records pass.
+        load_rings();
+        commit_case("rings_128x96");
+        queue_case("rings_128x96");
+        wait_frames(2, 100_000);
+        check_frame(1, "rings_128x96", 1);
+        check_status(2, 1, 0, "after the ring target");
     endtask
 
     // Long kp_tready stalls on the densest small frame
