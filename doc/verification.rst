@@ -698,8 +698,10 @@ The findings that the plan covers are:
 Mutants that survive
 --------------------
 
-``make function`` at c1511cd caught 28 of 30 mutants over all modules and 18 of 20 in control
-logic, above the bars of 26 and 14. These survived, and no run of the testbench yet catches them:
+``make function`` at 0e1c4db caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic, above the bars of 26 and 14. Traced through the RTL, none of the four survivors
+changes an output of the block, so no run of the testbench can catch them. Only 92 is backed by a
+proof, and 26, 27 and 98 rest on the trace below:
 
 .. list-table::
    :header-rows: 1
@@ -709,15 +711,29 @@ logic, above the bars of 26 and 14. These survived, and no run of the testbench 
      - Why no run catches it
    * - 26
      - The horizontal filter's level register loses its reset (rtl/sfe_hfilter.sv)
-     - Its value is overwritten before any valid column leaves the filter, so only the outputs
-       of the first cycles after reset differ, while their valid flag is low
+     - The register loads on every clk edge, and while the reset holds it loads 0, because the
+       part sums, the newest column and the window it adds are all reset. The core reset is
+       released two clk edges after rst_n rises, so the register is 0 at release with or without
+       its reset. Only with test_mode high, which bypasses the reset synchronizer, can an rst_n
+       pulse between two clk edges leave an old value for one cycle, and no valid flag is set then
    * - 27
      - The DoG unit's tail term stuck at 0 in ``in_valid || tail`` (rtl/sfe_dog.sv)
-     - Not traced
+     - The term lets the unit count on through the short last word of a row (the last W_k mod 5
+       columns) and write it to the row store. Without it that word keeps an older row's values.
+       The extremum tests columns 5 to W_k - 6 and reads at most one column to the right, so it
+       never uses a column of the short word and no record changes
    * - 92
-     - The BIST engine's CLAIM case match inverted (rtl/sfe_bist.sv)
-     - Not traced
+     - The BIST engine's CLAIM case match inverted, in the logic of ``element``
+       (rtl/sfe_bist.sv)
+     - ``element`` is then no longer cleared in CLAIM but at count 2 of SWITCH and of DRAIN.
+       Every March pass ends in SWITCH, so ``element`` is 0 whenever MARCH begins, and only MARCH
+       reads it. A proof of sfe_bist alone, outside the project's checks, found every output equal
+       from a start of zeros (the mutant written out as RTL, the address clock gate as an enable,
+       ABC's pdr). With the clear in SWITCH removed as well, the same proof found a difference at
+       cycle 10,412, in a second BIST run
    * - 98
      - The second-entry load of octave 3's queue entry 5 stuck at 0 (rtl/sfe_cand_queue.sv)
-     - Needs two candidates of octave 3 in one cycle with the write pointer at entry 4, which no
-       frame produces
+     - A second-entry load needs two candidates pushed in one cycle. The extremum sends the two
+       candidates of a point found at both levels in separate cycles, because ``cand_valid`` has
+       at most one bit set, so no queue ever takes two entries at once. rings_128x96 has such a
+       point, and the bench checks both of its records

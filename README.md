@@ -43,9 +43,9 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,790 cycles, 8,119 records, 0 dropped | c1511cd, bench `workload` of `make function` |
 | Sensor-paced frame | under 1,800,000 cycles | 1,553,862 cycles | c1511cd, bench `sensor` |
 | BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | c1511cd, bench `bist` |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass, 35.7 s of simulation | c1511cd, `make function` |
-| Coverage | 90% of lines and branches | 99.46% lines, 98.69% branches | c1511cd, `make function` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); survivors listed in the verification document | c1511cd, `make function` |
+| Bench runs | all pass, under 40 s together | 12 of 12 pass, 36.0 s of simulation | 0e1c4db, `make function` |
+| Coverage | 90% of lines and branches | 99.47% lines, 98.70% branches | 0e1c4db, `make function` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); the four survivors change no output, as the verification document traces | 0e1c4db, `make function` |
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | e1d05e3, `make model-test` |
 | Cells | about 33,000 (estimate), at most 66,000 synthesized | 56,579 without buffers and ties at synthesis, 11,888 flops, 195 clock gates | run 15 |
 | Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); 54.8% of the rows after placement | run 15 |
