@@ -40,10 +40,10 @@ the model gives.
 Bench frames
 ------------
 
-Every frame is the sum of a mid-grey base, a hash noise and a few layers of blobs, clamped to
-0..255. All arithmetic is on integers. Every operand of ``/`` and ``mod`` is non-negative, so the
-usual truncating division of SystemVerilog gives the same results as the floor division of the
-model.
+Every frame but rings (below) is the sum of a mid-grey base, a hash noise and a few layers of
+blobs, clamped to 0..255. All arithmetic is on integers. Every operand of ``/`` and ``mod`` is
+non-negative, so the usual truncating division of SystemVerilog gives the same results as the
+floor division of the model.
 
 Noise
 ^^^^^
@@ -263,6 +263,26 @@ Use these pixels to check an implementation of the formulas:
      - -48
      - 78
 
+Rings
+^^^^^
+
+A point is a candidate at both levels only when its DoG values at levels 0 to 3 go low, high, low,
+high, or the reverse. No blob layer gives that, and no frame above has such a point. The rings
+pattern has no noise and no layers. It places a target every 128 columns on row 48, the first at
+column 64, and its pixel is::
+
+   dx = (x mod 128) - 64
+   dy = y - 48
+   r  = floor(sqrt(dx * dx + dy * dy))
+   pixel = P[r] if r < 46, else 128
+
+The 46 ring pixels P come from ``tests/cases/rings.hex``. ``model/ring_profile.py`` measures how
+each ring moves octave 3's DoG values around the target, fits the rings so that the centre is a
+level-1 maximum above a level-2 minimum with the largest margin it can find, and writes the file.
+Run it again only if the model's kernels change, then run ``model/gen_cases.py``. In a 128 x 96
+frame the target gives octave 3's only candidates, level 1 with v = 29 and level 2 with v = -33,
+both at (8, 6).
+
 Cases
 -----
 
@@ -352,6 +372,14 @@ flag and the counts below. Its frame number depends on the run.
      - 0
      - 4493 minus dropped
      - more than 0
+   * - rings_128x96
+     - rings
+     - 128 x 96
+     - 0x008
+     - whole
+     - 0
+     - 38
+     - 0
 
 Note that after rst_n the active configuration is 1280 x 800 with contrast 0x040, so you must
 commit FRAME_SIZE and CONTRAST before the first frame of a case.
@@ -391,6 +419,8 @@ Load a file into a ``logic [63:0]`` array with ``$readmemh``. Word 0 is N, and w
 records. For the band case, N is the model's candidate count, so the records received plus the
 dropped count of the end-of-frame record must equal N. The same holds for texture_1280x304_c010,
 which ``model/gen_cases.py`` lists apart from the other cases because its queues overflow.
+``tests/cases/rings.hex`` is not a record file. It holds the ring pixels of the rings pattern, one
+byte a line after two comment lines.
 
 Workload
 --------
@@ -604,8 +634,10 @@ table says otherwise, that the records of every frame equal the expected file as
        Register reads, PSLVERR cases
      - R4
    * - dense_band
-     - band_256x96
-     - Dropped count above 0, every record in the expected set, records plus dropped equal N
+     - band_256x96, then rings_128x96 after a commit
+     - Dropped count above 0, every record in the expected set, records plus dropped equal N.
+       Then a point found at both levels, whose level-2 candidate the extremum sends a cycle late
+       with its column counted back by one more, gives both records
      - R1
    * - stall
      - dots_256x96, kp_tready low for stretches of two octave-0 row steps or more
@@ -666,8 +698,10 @@ The findings that the plan covers are:
 Mutants that survive
 --------------------
 
-``make function`` at c1511cd caught 28 of 30 mutants over all modules and 18 of 20 in control
-logic, above the bars of 26 and 14. These survived, and no run of the testbench yet catches them:
+``make function`` at 0e1c4db caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic, above the bars of 26 and 14. Traced through the RTL, none of the four survivors
+changes an output of the block, so no run of the testbench can catch them. Only 92 is backed by a
+proof, and 26, 27 and 98 rest on the trace below:
 
 .. list-table::
    :header-rows: 1
@@ -677,15 +711,29 @@ logic, above the bars of 26 and 14. These survived, and no run of the testbench 
      - Why no run catches it
    * - 26
      - The horizontal filter's level register loses its reset (rtl/sfe_hfilter.sv)
-     - Its value is overwritten before any valid column leaves the filter, so only the outputs
-       of the first cycles after reset differ, while their valid flag is low
+     - The register loads on every clk edge, and while the reset holds it loads 0, because the
+       part sums, the newest column and the window it adds are all reset. The core reset is
+       released two clk edges after rst_n rises, so the register is 0 at release with or without
+       its reset. Only with test_mode high, which bypasses the reset synchronizer, can an rst_n
+       pulse between two clk edges leave an old value for one cycle, and no valid flag is set then
    * - 27
      - The DoG unit's tail term stuck at 0 in ``in_valid || tail`` (rtl/sfe_dog.sv)
-     - Not traced
+     - The term lets the unit count on through the short last word of a row (the last W_k mod 5
+       columns) and write it to the row store. Without it that word keeps an older row's values.
+       The extremum tests columns 5 to W_k - 6 and reads at most one column to the right, so it
+       never uses a column of the short word and no record changes
    * - 92
-     - The BIST engine's CLAIM case match inverted (rtl/sfe_bist.sv)
-     - Not traced
+     - The BIST engine's CLAIM case match inverted, in the logic of ``element``
+       (rtl/sfe_bist.sv)
+     - ``element`` is then no longer cleared in CLAIM but at count 2 of SWITCH and of DRAIN.
+       Every March pass ends in SWITCH, so ``element`` is 0 whenever MARCH begins, and only MARCH
+       reads it. A proof of sfe_bist alone, outside the project's checks, found every output equal
+       from a start of zeros (the mutant written out as RTL, the address clock gate as an enable,
+       ABC's pdr). With the clear in SWITCH removed as well, the same proof found a difference at
+       cycle 10,412, in a second BIST run
    * - 98
      - The second-entry load of octave 3's queue entry 5 stuck at 0 (rtl/sfe_cand_queue.sv)
-     - Needs two candidates of octave 3 in one cycle with the write pointer at entry 4, which no
-       frame produces
+     - A second-entry load needs two candidates pushed in one cycle. The extremum sends the two
+       candidates of a point found at both levels in separate cycles, because ``cand_valid`` has
+       at most one bit set, so no queue ever takes two entries at once. rings_128x96 has such a
+       point, and the bench checks both of its records
