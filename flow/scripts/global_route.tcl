@@ -51,7 +51,10 @@ proc require_overflow {report} {
 # In run 15 the router left 25 overflow after 50 extra iterations (36 minutes), every one of them on Metal3
 # and Metal5 in one column of routing cells at x 475 um, the mouth of the channel between u_ring_mem_2 and
 # u_ring_mem_3, at one or two tracks a cell, and it proposed a Metal3 derating of 11%. Both horizontal layers
-# now keep 10% free.
+# now keep 10% free. TopMetal1 keeps half its tracks free again: in run 16 the detailed route was clean, but the
+# finishing stage's diodes had the router rework eight nets that cross u_grad_mem_1 and u_grad_mem_2 on TopMetal1
+# between the straps at x 1730 and 1755 um, and it left 78 shorts and spacing violations there, then 125 to 147 in
+# its second round. Over the east macro column TopMetal1 is the only upright layer for signals.
 # Clock nets route on Metal4 and above, the layers whose RC the tree stage estimates with. In run 15 the register
 # tree's trunk routed on the lower layers around the channel mouths, each stage took about 0.25 pF and 0.4 ns at
 # fast, and hold on the global routes read -2.479 ns against -0.189 ns at the tree stage, with the gates' tree
@@ -59,7 +62,7 @@ proc require_overflow {report} {
 proc set_route_layers {} {
     global min_routing_layer max_routing_layer clock_wire_layer
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
-    set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.0 Metal5 0.10 TopMetal1 0.3}
+    set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.0 Metal5 0.10 TopMetal1 0.5}
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -214,7 +217,8 @@ if {$step eq "route" && ![info exists ::env(GRT_PASS)]} {
     require_overflow $back_reports/grt_congestion_repair.rpt
 
     # Protect the gates from antennas
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+    # A margin of 30 left 192 nets over the ratio on run 16's detailed routes, whose layers differ from these
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 50
     check_placement -verbose
     check_antennas -report_file $back_reports/grt_antennas.rpt
 
