@@ -50,3 +50,12 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 15e_closure,2640a8d,2026-12-22,detail_route,-2.909,-19.28,-0.127,,7,1422533,61.3,run by hand at 14 threads; 20 passes in 57 min; timing from the extracted routes at sign-off's RC corners before any ECO; 795 pins over slew and 397 over capacitance at slow
 15e_closure,2640a8d,2026-12-22,finish,,,,,86,,,run by hand at 10 threads; 253 antenna nets and 546 diodes; first routing round at 86 violations after eight passes when stopped
 15f_closure,1d0059a,2026-12-22,global_route,-0.371,-0.61,-0.037,0,,1422827,61.3,signal pass with the clocks' tracks held (one-wire obstruction along each clock guide on Metal4 and above); after repair (before: -2.231 and -0.042); run by hand on run 15e's tree-stage database (RTL before 1d0059a); worst u_keypoint.u_grad_ring.smp_data as on 15e's routed layout
+16a_closure,c139ee0,2026-12-22,place,-0.336,,,,,1008160,55.0,clean clone from synthesis; 56805 cells without buffers and ties; 11952 flops; 195 clock gates; worst u_datapath.u_hfilter.part_q[78]; ideal clocks; the start at 1d0059a was stopped here at -0.626 ns (select_word)
+16a_closure,c139ee0,2026-12-22,repair,0.056,0.00,0.050,,,,,tree stage after repair; clk 4.077 ns mean at slow (3.670 to 4.611); macro lead 1.708/0.692 ns; 4098 clock cells (116646 um2); hold cells 0.8%
+16a_closure,c139ee0,2026-12-22,global_route,-0.430,,,0,,,,after repair on the routes (before -1.094); worst u_datapath.u_vfilter.high_q[7]
+16a_closure,c139ee0,2026-12-22,detail_route,-0.489,-6.66,-0.116,,0,,,9 passes in 29 min at 14 threads; timing from the extracted routes at sign-off's RC corners before the finishing stage; worst u_dog_mem_3 din behind u_bist.bist_active; 14 pins over slew and 142 over capacitance at slow
+16a_closure,c139ee0,2026-12-22,finish,,,,,78,,,192 antenna nets and 368 diodes; first routing round left 78 Metal5 and TopMetal1 shorts over u_grad_mem_1/2; second round 125 to 147; stopped
+16b_closure,5780791,2026-12-22,global_route,-0.372,,-0.014,0,,,,16a's clone pulled to 5780791 and resumed; TopMetal1 0.5; 9932 clock guide tracks held; after repair (before -1.120); 253 diodes and 6 jumpers
+16b_closure,5780791,2026-12-22,detail_route,,,,,0,,,10 passes in 34 min at 14 threads
+16b_closure,5780791,2026-12-22,finish,,,,,0,,,172 antenna nets and 379 diodes; clean after the first round; rounds 2 and 3 one diode each; no antenna violation
+16b_closure,5780791,2026-12-22,eco,,,,,0,,,capture round only: 51 hold buffers; routed clean; session ended in the shift round; build folder lost with the machine; no final layout
