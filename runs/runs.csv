@@ -59,3 +59,8 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 16b_closure,5780791,2026-12-22,detail_route,,,,,0,,,10 passes in 34 min at 14 threads
 16b_closure,5780791,2026-12-22,finish,,,,,0,,,172 antenna nets and 379 diodes; clean after the first round; rounds 2 and 3 one diode each; no antenna violation
 16b_closure,5780791,2026-12-22,eco,,,,,0,,,capture round only: 51 hold buffers; routed clean; session ended in the shift round; build folder lost with the machine; no final layout
+17_closure,5780791,2026-12-22,repair,0.056,0.00,0.050,,,1425233,61.4,clean clone from synthesis; same figures as run 16 up to here
+17_closure,5780791,2026-12-22,global_route,-0.372,-0.80,-0.014,0,,1431088,61.7,after repair (before -1.120)
+17_closure,5780791,2026-12-22,detail_route,,,,,0,,,10 passes in 77 min at 14 threads beside a CI rehearsal
+17_closure,5780791,2026-12-22,finish,,,,,0,,,0 antenna violations after 3 rounds
+17_closure,5780791,2026-12-22,eco,-0.680,-10.93,0.030,,0,1434822,61.8,func round before its repair (routed extraction); after repair not read; 28 drivers sized; 0 slew and capacitance misses after sizing; 499 nets rerouted; sign-off: crossings and clocks FAIL, slack and electrical OPEN, 22 checks PASS
