@@ -7,9 +7,11 @@ AXI4-Stream port. Four octaves share one datapath by time division, with fourtee
 and no frame store. An APB3 port holds the configuration and status, and an IEEE 1149.1 TAP starts
 the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz core clock.
 
-<img src="runs/14_routed.png" width="240" alt="sift_fe routed, run 14">
+<img src="runs/17_routed.png" width="240" alt="sift_fe routed, run 17">
 
-**Status: not signed off.** Run 15 is the closure rebuild from synthesis with an empty build
+**Status: not signed off.** Run 17 (runs/17_closure.rst) is `make signoff` at 5780791 in a clean clone with an empty build folder: it rebuilt every stage from synthesis to GDS, the ECO and the hand-off views. Detailed routing and the finishing stage left 0 routing and 0 antenna violations, and the ECO's func round read setup -0.680 ns before its repair. Its sign-off run printed PASS for 22 checks (LVS, antenna, routing, IR, power, gatesim, equiv and rtl among them), FAIL for crossings and clocks, and OPEN for slack and electrical; the failing items were not read before the session ended. The CI rehearsal (`bash .ci/run`, empty HOME, clean clone at 5780791) passed in 41 minutes beside run 17; its bench took 107 s of simulation under that load. The text below describes run 15 and is kept for its figures.
+
+Run 15 is the closure rebuild from synthesis with an empty build
 folder: clock gates on every register bank of eight or more flops with one load enable (195
 gates), the setup fixes in the RTL, the level-3 kernel that closes the scale gaps, broadcast trees
 to the SRAM wrappers, repair margins and a func-only electrical repair in the ECO. It met the
