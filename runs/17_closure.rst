@@ -29,10 +29,11 @@ Figures by stage (from the run's log)
    routed clocks  clk 4.099 ns mean at slow (3.669 to 4.675); macro lead at least 1.643 ns slow,
                   0.688 ns fast
 
-Sign-off run (build/signoff/full, in progress when this record was written)
----------------------------------------------------------------------------
+Sign-off run (build/signoff/full)
+---------------------------------
 
-Lines printed by the run before the session's end; the verdict line had not been printed.
+Lines printed by the run, with its verdict line, read at 17:32 after this record's first version
+was committed (that version said the verdict had not been printed and counted 22 checks as passed).
 
 .. code-block:: text
 
@@ -42,6 +43,13 @@ Lines printed by the run before the session's end; the verdict line had not been
    OPEN electrical    21 of 37 items passed
    OPEN slack         78 of 84 items passed
    FAIL clocks        42 of 44 items passed
+   SIGNOFF FAIL: 24 passed; failed: crossings, clocks, record; open: slack, electrical;
+                 N/A: lock, frozen, rebuilt, levels, faults
+
+The record check compares the run's main figures with runs/signoff.csv, which holds the figures
+of run 14 B's final layout (``signoff run --record``); which figures moved by more than 2% was
+not read. The machine was replaced before the next session, and run 17's build folder was lost
+with it; run 18 repeats run 17 from the same flow inputs to read the failing items.
 
 The failing items of crossings, clocks, slack and electrical were not read before the session
 ended; the func setup after the ECO's repair was not read from the log either. The design is not

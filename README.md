@@ -9,7 +9,7 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/17_routed.png" width="240" alt="sift_fe routed, run 17">
 
-**Status: not signed off.** Run 17 (runs/17_closure.rst) is `make signoff` at 5780791 in a clean clone with an empty build folder: it rebuilt every stage from synthesis to GDS, the ECO and the hand-off views. Detailed routing and the finishing stage left 0 routing and 0 antenna violations, and the ECO's func round read setup -0.680 ns before its repair. Its sign-off run printed PASS for 22 checks (LVS, antenna, routing, IR, power, gatesim, equiv and rtl among them), FAIL for crossings and clocks, and OPEN for slack and electrical; the failing items were not read before the session ended. The CI rehearsal (`bash .ci/run`, empty HOME, clean clone at 5780791) passed in 41 minutes beside run 17; its bench took 107 s of simulation under that load. The text below describes run 15 and is kept for its figures.
+**Status: not signed off.** Run 17 (runs/17_closure.rst) is `make signoff` at 5780791 in a clean clone with an empty build folder: it rebuilt every stage from synthesis to GDS, the ECO and the hand-off views. Detailed routing and the finishing stage left 0 routing and 0 antenna violations, and the ECO's func round read setup -0.680 ns before its repair. Its sign-off run ended `SIGNOFF FAIL: 24 passed; failed: crossings, clocks, record; open: slack, electrical` (LVS, antenna, routing, IR, power, gatesim, equiv and rtl among the passes); the failing items were not read before that session ended, and the build folder was lost with the machine. Run 18 repeats run 17 from the same flow inputs to read them. The CI rehearsal (`bash .ci/run`, empty HOME, clean clone at 5780791) passed in 41 minutes beside run 17; its bench took 107 s of simulation under that load. The text below describes run 15 and is kept for its figures.
 
 Run 15 is the closure rebuild from synthesis with an empty build
 folder: clock gates on every register bank of eight or more flops with one load enable (195
