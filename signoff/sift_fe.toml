@@ -120,8 +120,8 @@ reason = "the status words change only with the status toggle, and the pclk side
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.pass", "u_ring_mem_*.fail", "u_ring_mem_*.fail_record", "u_dog_mem_*.fail", "u_dog_mem_*.fail_record", "u_grad_mem_*.fail", "u_grad_mem_*.fail_record"]
-to = ["u_tap.dr_first", "u_tap.dr_low", "u_tap.dr_high"]
-reason = "the results hold still once BIST is done, and the TAP captures them only behind the synchronized done"
+to = ["u_tap.dr_low", "u_tap.dr_high"]
+reason = "the results hold still once BIST is done, and the TAP captures them only behind the synchronized done; the data register's first bit captures the synchronized done itself and takes no clk signal"
 
 # Registers without a partner of the same name in the netlist
 # Flat synthesis merges registers that load the same value (test_q[0] and pick[0], for one), drops bits that
