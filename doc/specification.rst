@@ -246,6 +246,11 @@ scheduler picks the octave of the next row step.
    * - Test logic
      - IEEE 1149.1 TAP, March C- BIST with a functional-port pass, scan support
 
+A column of levels leaves the Gaussian datapath nine cycles after its input column enters: one
+cycle in the vertical filter and eight in the horizontal filter, which folds, weights and adds the
+taps in separate register stages. The DoG row store issues its reads from a copy of the column
+stream delayed by five cycles, four cycles ahead of the levels.
+
 Keypoint density
 ^^^^^^^^^^^^^^^^
 

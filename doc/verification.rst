@@ -712,7 +712,7 @@ proof, and 26, 27 and 98 rest on the trace below:
    * - 26
      - The horizontal filter's level register loses its reset (rtl/sfe_hfilter.sv)
      - The register loads on every clk edge, and while the reset holds it loads 0, because the
-       part sums, the newest column and the window it adds are all reset. The core reset is
+       part sums and the held outer pair of level 4 that it adds are all reset. The core reset is
        released two clk edges after rst_n rises, so the register is 0 at release with or without
        its reset. Only with test_mode high, which bypasses the reset synchronizer, can an rst_n
        pulse between two clk edges leave an old value for one cycle, and no valid flag is set then

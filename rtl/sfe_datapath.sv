@@ -49,8 +49,8 @@ module sfe_datapath
   output logic [11:0]  cand_value1
 );
 
-  localparam int LEAD = 4;
-  localparam int DRAIN = 24;
+  localparam int LEAD = 5;
+  localparam int DRAIN = 25;
 
   logic        in_valid;
   logic        in_first;
@@ -100,8 +100,8 @@ module sfe_datapath
   // Take the column stream and latch the step
   // The ring control drives the stream from flops, so the stream is not registered again here.
   // The step registers change at the next step's first column, at least 9 cycles after this
-  // step's last one. The row store reads them until 5 cycles after the last column, and the
-  // other units latch them 4 to 9 cycles after the first one.
+  // step's last one. The row store reads them until 6 cycles after the last column, and the
+  // other units latch them 5 to 10 cycles after the first one.
   assign in_valid = col_valid;
   assign in_first = col_valid && col_first;
   assign in_last = col_valid && col_last;

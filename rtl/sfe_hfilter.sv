@@ -21,7 +21,7 @@ module sfe_hfilter
   output logic [12:0] out_deriv
 );
 
-  localparam int DELAY = 7;
+  localparam int DELAY = 8;
 
   logic [11:0] window [1:4][10];
   logic [12:0] deriv_window [10];
@@ -35,11 +35,14 @@ module sfe_hfilter
   logic [12:0] next_deriv [1:9];
   logic [12:0] near [1:4][1:4];
   logic [13:0] deriv_near [1:3];
+  logic [12:0] near_q [1:4][1:4];
+  logic [13:0] deriv_near_q [1:3];
   logic [19:0] part [1:4][2];
   logic [20:0] deriv_part [2];
   logic [19:0] part_q [1:4][2];
   logic [20:0] deriv_part_q [2];
   logic [12:0] outer_near;
+  logic [12:0] outer_near_q;
   logic [19:0] level_sum [1:4];
   logic [20:0] deriv_sum;
   logic [11:0] level_q [1:4];
@@ -114,7 +117,7 @@ module sfe_hfilter
   end
 
   // Copy the first-column flag for each level
-  // Each copy selects 61 window inputs ahead of the early weighting. The copies are kept apart, because one
+  // Each copy selects 61 window inputs ahead of the folds. The copies are kept apart, because one
   // merged flag took about 300 loads and its buffer tree set the worst path of the filter.
   for (genvar s = 1; s <= 4; s++) begin : g_first
     (* keep *)
@@ -137,10 +140,10 @@ module sfe_hfilter
   end
 
   // Fold columns x+j and x-j of the next window
-  // Every kernel is weighted one cycle ahead, from the window as it will be after the shift, so
-  // that the weights and the final add get a cycle each without adding latency. Only the outer
-  // pair of level 4 uses position 10, which is loaded from the vertical filter's adder, so that
-  // pair is added in the second cycle.
+  // The folds are taken from the window as it will be after the shift and registered, so that the
+  // weights and the final add get a cycle each. Only the outer pair of level 4 uses position 10,
+  // which is loaded from the vertical filter's adder, so that pair is folded a cycle later and
+  // held for the final add.
   always_comb begin
     for (int s = 1; s <= 4; s++) begin
       for (int j = 1; j <= 4; j++) begin
@@ -152,19 +155,46 @@ module sfe_hfilter
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= 4; s++) begin
+        for (int j = 1; j <= 4; j++) begin
+          near_q[s][j] <= '0;
+        end
+      end
+      for (int j = 1; j <= 3; j++) begin
+        deriv_near_q[j] <= '0;
+      end
+    end else begin
+      for (int s = 1; s <= 4; s++) begin
+        for (int j = 1; j <= 4; j++) begin
+          near_q[s][j] <= near[s][j];
+        end
+      end
+      for (int j = 1; j <= 3; j++) begin
+        deriv_near_q[j] <= deriv_near[j];
+      end
+    end
+  end
+
   // Weight the inner and outer taps apart
+  // The center taps are read from window position 5, which already holds the next window's
+  // center in the cycle after the folds, so they need no register of their own.
   always_comb begin
     for (int s = 1; s <= 4; s++) begin
-      part[s][0] = 20'(gauss_sum(s, 24'd128, 24'(next_window[s][5]), 24'(near[s][1]),
-                                 24'(near[s][2]), 24'd0, 24'd0, 24'd0));
-      part[s][1] = 20'(gauss_sum(s, 24'd0, 24'd0, 24'd0, 24'd0, 24'(near[s][3]), 24'(near[s][4]),
-                                 24'd0));
+      part[s][0] = 20'(gauss_sum(s, 24'd128, 24'(window[s][5]), 24'(near_q[s][1]),
+                                 24'(near_q[s][2]), 24'd0, 24'd0, 24'd0));
+      part[s][1] = 20'(gauss_sum(s, 24'd0, 24'd0, 24'd0, 24'd0, 24'(near_q[s][3]),
+                                 24'(near_q[s][4]), 24'd0));
     end
-    deriv_part[0] = 21'(gauss_sum(2, 24'd128, 24'($signed(next_deriv[5])),
-                                  24'($signed(deriv_near[1])), 24'd0, 24'd0, 24'd0, 24'd0));
-    deriv_part[1] = 21'(gauss_sum(2, 24'd0, 24'd0, 24'd0, 24'($signed(deriv_near[2])),
-                                  24'($signed(deriv_near[3])), 24'd0, 24'd0));
+    deriv_part[0] = 21'(gauss_sum(2, 24'd128, 24'($signed(deriv_window[5])),
+                                  24'($signed(deriv_near_q[1])), 24'd0, 24'd0, 24'd0, 24'd0));
+    deriv_part[1] = 21'(gauss_sum(2, 24'd0, 24'd0, 24'd0, 24'($signed(deriv_near_q[2])),
+                                  24'($signed(deriv_near_q[3])), 24'd0, 24'd0));
   end
+
+  // Fold the outer pair of level 4 beside the weights
+  assign outer_near = 13'(newest[4]) + 13'(window[4][0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,6 +204,7 @@ module sfe_hfilter
       end
       deriv_part_q[0] <= '0;
       deriv_part_q[1] <= '0;
+      outer_near_q <= '0;
     end else begin
       for (int s = 1; s <= 4; s++) begin
         part_q[s][0] <= part[s][0];
@@ -181,20 +212,19 @@ module sfe_hfilter
       end
       deriv_part_q[0] <= deriv_part[0];
       deriv_part_q[1] <= deriv_part[1];
+      outer_near_q <= outer_near;
     end
   end
 
   // Add the parts and the outer pair of level 4
   // The level is the sum's bits 19 to 8, and the derivative bits 20 to 8, so the parts are kept
   // only to those widths.
-  assign outer_near = 13'(newest[4]) + 13'(window[4][0]);
-
   always_comb begin
     for (int s = 1; s <= 3; s++) begin
       level_sum[s] = part_q[s][0] + part_q[s][1];
     end
     level_sum[4] = part_q[4][0] + part_q[4][1]
-                 + 20'(gauss_sum(4, 24'd0, 24'd0, 24'd0, 24'd0, 24'd0, 24'd0, 24'(outer_near)));
+                 + 20'(gauss_sum(4, 24'd0, 24'd0, 24'd0, 24'd0, 24'd0, 24'd0, 24'(outer_near_q)));
     deriv_sum = deriv_part_q[0] + deriv_part_q[1];
   end
 
