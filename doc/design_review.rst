@@ -309,6 +309,20 @@ Implementation findings
        placement the global routes then read -2.231 ns before repair and -0.371 ns after, with
        the gradient ring's smp_data worst, as the routed layout had shown.
      - Run 16
+   * - D14
+     - Sign-off on the routed layout read func and bist setup at -0.671 ns at the slow corner on 27
+       endpoints, worst from u_bist.bist_active to u_dog_mem_3's din_q[35]. That one register
+       selected the port inputs of all fourteen SRAM wrappers, 95 cell inputs in each after
+       synthesis, through a broadcast tree across the die.
+     - high
+     - The engine sends the next value of bist_active, and each wrapper registers it into a copy
+       of its own with the same reset, so the copies equal the engine's register in every cycle
+       and the long wire ends at fourteen flop D pins. The engine's register still feeds the
+       pixel input. This is an RTL change after freeze, made for this finding.
+     - Bench, mutants and coverage; synthesis (fourteen copies). No bench run reaches the claim's
+       back-off, so a proof of sfe_bist alone against the engine before the change, outside the
+       project's checks (Yosys induction, a latch model of the address clock gate), found every
+       output equal. Setup on a layout not yet measured
 
 Review of the changed clocking and kernels
 ------------------------------------------

@@ -446,6 +446,11 @@ tests the functional address, data and enable pins and the macro's own port sele
 neither March C- through the BIST port nor scan reaches. The whole run must finish in under 12,000
 cycles.
 
+The engine's claim on the memories, bist_active, selects the source of every wrapper's port input
+registers, about 95 cell inputs in each wrapper. Each wrapper registers its own copy of the claim
+from the engine's next value, with the same reset, so that every copy changes in the same cycle as
+the engine's register and the wire across the die ends at one flop in each wrapper.
+
 Timing budgets
 --------------
 

@@ -13,6 +13,7 @@ module sfe_bist
   input  logic         core_idle,
 
   output logic         bist_active,
+  output logic         bist_active_next,
   output logic         bist_port_sel,
   output logic         bist_en,
   output logic         bist_we,
@@ -150,6 +151,32 @@ module sfe_bist
     end
   end
 
+  // Decide the next port claim
+  // The engine and each SRAM wrapper register this value, so every wrapper's copy of
+  // bist_active equals the engine's in every cycle.
+  always_comb begin
+    bist_active_next = bist_active;
+    case (state)
+      WAIT: begin
+        if (core_idle) begin
+          bist_active_next = 1'b1;
+        end
+      end
+      CLAIM: begin
+        if (count <= 3'd1 && !core_idle) begin
+          bist_active_next = 1'b0;
+        end
+      end
+      DRAIN: begin
+        if (count == 3'd4) begin
+          bist_active_next = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // Sequence the run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,6 +192,7 @@ module sfe_bist
       done <= 1'b0;
       pass <= 1'b0;
     end else begin
+      bist_active <= bist_active_next;
       cmp_clear <= 1'b0;
       case (state)
         IDLE: begin
@@ -177,7 +205,6 @@ module sfe_bist
 
         WAIT: begin
           if (core_idle) begin
-            bist_active <= 1'b1;
             count <= '0;
             state <= CLAIM;
           end
@@ -191,7 +218,6 @@ module sfe_bist
         CLAIM: begin
           count <= count + 3'd1;
           if (count <= 3'd1 && !core_idle) begin
-            bist_active <= 1'b0;
             state <= WAIT;
           end else if (count == 3'd1) begin
             bist_port_sel <= 1'b1;
@@ -264,7 +290,6 @@ module sfe_bist
         DRAIN: begin
           count <= count + 3'd1;
           if (count == 3'd4) begin
-            bist_active <= 1'b0;
             done <= 1'b1;
             pass <= fail == '0;
             state <= IDLE;

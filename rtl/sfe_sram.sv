@@ -13,7 +13,7 @@ module sfe_sram
   input  logic [63:0] req_wdata,
   output logic [63:0] rdata,
 
-  input  logic        bist_active,
+  input  logic        bist_active_next,
   input  logic        bist_port_sel,
   input  logic        bist_en,
   input  logic        bist_we,
@@ -32,6 +32,7 @@ module sfe_sram
   logic [63:0] bist_wdata;
   logic [63:0] cmp_expect;
 
+  logic        bist_active;
   logic        port_en;
   logic        port_we;
   logic [9:0]  port_addr;
@@ -70,6 +71,19 @@ module sfe_sram
 
   // Expand the BIST words
   assign bist_wdata = bist_pattern(bist_kind, bist_index);
+
+  // Copy the port claim at the macro
+  // The claim is registered here from the engine's next value, so that the port selects load a
+  // flop beside the macro instead of one register across the die. keep stops flat synthesis
+  // from merging the fourteen copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_active_next;
+    end
+  end
 
   // Select the functional port source
   assign port_en = bist_active ? (bist_en & ~bist_port_sel) : req_en;
