@@ -310,7 +310,7 @@ Implementation findings
        the gradient ring's smp_data worst, as the routed layout had shown.
      - Run 16
    * - D14
-     - Sign-off on the routed layout read func and bist setup at -0.671 ns at the slow corner on 27
+     - Sign-off on run 18's routed layout, before the ECO, read func and bist setup at -0.671 ns at the slow corner on 27
        endpoints, worst from u_bist.bist_active to u_dog_mem_3's din_q[35]. That one register
        selected the port inputs of all fourteen SRAM wrappers, 95 cell inputs in each after
        synthesis, through a broadcast tree across the die.
@@ -323,6 +323,36 @@ Implementation findings
        back-off, so a proof of sfe_bist alone against the engine before the change, outside the
        project's checks (Yosys induction, a latch model of the address clock gate), found every
        output equal. Setup on a layout not yet measured
+   * - D15
+     - On run 18's global routes the horizontal filter's part_q registers were 35 of the 91
+       failing endpoints before repair, and the three left after repair (-0.372 ns). Their path
+       ran about 40 logic levels in one cycle, from the first-column flag through the window
+       select, the fold adder and the Gaussian weights, and routing detours in the column channel
+       took the rest of its margin.
+     - high
+     - The folds of the next window are registered, and the weights are taken from them a cycle
+       later. The level-4 outer pair is folded as before and held for the final add. The output
+       stream is unchanged and one cycle later, so the level delay, the row store's lead and the
+       drain count each grow by one. This is an RTL change after freeze, made for this finding.
+     - Bench, mutants and coverage (frame 1,381,791 cycles); run 19's placement (func setup at
+       slow with ideal clocks +0.372 ns against run 18's -0.336 ns) and global route
+   * - D16
+     - The crossings check failed on run 17 and on run 18's tree-stage database: the BIST result
+       entry named the TAP's first data bit, which captures the synchronized done since the
+       clock gate change and takes no clk signal.
+     - low
+     - The entry names only the data register's other bits.
+     - Crossings 13 of 13 on run 18's tree-stage database
+   * - D17
+     - On run 18's routed layout the port registers of clk reach 0.570 ns after the mean clock
+       arrival at the slow corner, against 0.5 ns, 19 of 298 over. They are the pixel input and
+       stream control registers in the logic strip's north-west corner, on the tree's last leaves,
+       behind an inserted wire buffer and a leaf pull buffer. The tree stage's estimate puts the
+       worst of them 0.29 ns after the mean, and routing adds about 0.25 ns.
+     - medium
+     - None yet. Port registers need their own early taps or a tree target that the tree stage
+       checks with margin.
+     - Open (pending row sift_fe:clocks)
 
 Review of the changed clocking and kernels
 ------------------------------------------
