@@ -698,10 +698,13 @@ The findings that the plan covers are:
 Mutants that survive
 --------------------
 
-``make function`` at 0e1c4db caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic, above the bars of 26 and 14. Traced through the RTL, none of the four survivors
-changes an output of the block, so no run of the testbench can catch them. Only 92 is backed by a
-proof, and 26, 27 and 98 rest on the trace below:
+``make function`` in the CI rehearsal at a4e1d88 caught 28 of 30 mutants over all modules and
+18 of 20 in control logic, above the bars of 26 and 14. The survivors 26, 27, 91 and 96 are the
+same changes as 26, 27, 92 and 98 at 0e1c4db, numbered anew by the draw after the BIST engine's
+change for design review D14. Traced through the RTL, none of the four changes an output of the
+block, so no run of the testbench can catch them. Only 91 is backed by a proof, run on the BIST
+engine as it was before D14. The engine after D14 was proved equal to that one on every output,
+but the mutant itself was not proved again. 26, 27 and 96 rest on the trace below:
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +725,7 @@ proof, and 26, 27 and 98 rest on the trace below:
        columns) and write it to the row store. Without it that word keeps an older row's values.
        The extremum tests columns 5 to W_k - 6 and reads at most one column to the right, so it
        never uses a column of the short word and no record changes
-   * - 92
+   * - 91
      - The BIST engine's CLAIM case match inverted, in the logic of ``element``
        (rtl/sfe_bist.sv)
      - ``element`` is then no longer cleared in CLAIM but at count 2 of SWITCH and of DRAIN.
@@ -731,7 +734,7 @@ proof, and 26, 27 and 98 rest on the trace below:
        from a start of zeros (the mutant written out as RTL, the address clock gate as an enable,
        ABC's pdr). With the clear in SWITCH removed as well, the same proof found a difference at
        cycle 10,412, in a second BIST run
-   * - 98
+   * - 96
      - The second-entry load of octave 3's queue entry 5 stuck at 0 (rtl/sfe_cand_queue.sv)
      - A second-entry load needs two candidates pushed in one cycle. The extremum sends the two
        candidates of a point found at both levels in separate cycles, because ``cand_valid`` has

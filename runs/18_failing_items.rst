@@ -82,4 +82,5 @@ Fixes that followed
 
 Not done: the port skew of clk at slow, the ECO's optimistic estimate on changed nets, and the
 single-strength repair buffers on long ring write data nets stay open in ``signoff/pending``.
-Run 18 did not reach its own full sign-off run or ``make checks`` before the session's end.
+Run 18 was stopped at 22:24, in the routing of the ECO's func round, to free the cores for run 19
+and a CI rehearsal, so it has no final layout, no full sign-off run and no ``make checks``.

@@ -63,4 +63,12 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 17_closure,5780791,2026-12-22,global_route,-0.372,-0.80,-0.014,0,,1431088,61.7,after repair (before -1.120)
 17_closure,5780791,2026-12-22,detail_route,,,,,0,,,10 passes in 77 min at 14 threads beside a CI rehearsal
 17_closure,5780791,2026-12-22,finish,,,,,0,,,0 antenna violations after 3 rounds
-17_closure,5780791,2026-12-22,eco,-0.680,-10.93,0.030,,0,1434822,61.8,func round before its repair (routed extraction); after repair not read; 28 drivers sized; 0 slew and capacitance misses after sizing; 499 nets rerouted; sign-off: crossings and clocks FAIL, slack and electrical OPEN, 22 checks PASS
+17_closure,5780791,2026-12-22,eco,-0.680,-10.93,0.030,,0,1434822,61.8,func round before its repair (routed extraction); after repair not read; 28 drivers sized; 0 slew and capacitance misses after sizing; 499 nets rerouted; sign-off: SIGNOFF FAIL, 24 checks PASS; crossings, clocks and record FAIL; slack and electrical OPEN
+18_failing_items,1045481,2026-12-22,place,-0.336,,,,,,,placed func setup at slow with ideal clocks (place_setup.rpt); worst u_datapath.u_hfilter.part_q
+18_failing_items,1045481,2026-12-22,cts,0.056,0.00,0.050,,,1425233,61.4,same as run 17 at every stage
+18_failing_items,1045481,2026-12-22,global_route,-0.372,-0.80,-0.014,0,,1431088,61.7,after repair (before -1.120); 35 of 91 failing endpoints before repair on u_hfilter.part_q
+18_failing_items,1045481,2026-12-22,detail_route,-0.671,-11.28,-0.116,,0,,,sign-off slack and hold (signoff run --only) before the ECO; worst u_bist.bist_active to u_dog_mem_3/din_q[35]; 142 capacitance and 51 slew misses at slow; clk port skew 0.570 ns at slow
+18_failing_items,1045481,2026-12-22,eco,,,,,,,,stopped in the func round's routing to free the cores; no final layout
+19_hfilter_stage,278e964,2026-12-22,place,0.372,,,,,,51.2,placed func setup at slow with ideal clocks; worst now SRAM read data registers; 56242 cells without buffers and ties and 12187 flops at synthesis
+19_hfilter_stage,278e964,2026-12-22,cts,0.089,0.00,0.050,,,1437052,61.9,after the tree stage's last repair; macro lead 1.789 / 0.725 ns
+19_hfilter_stage,278e964,2026-12-22,global_route,-0.182,-0.18,0.022,0,,1440470,62.1,after repair (before -0.841 / TNS -6.55); one endpoint left: u_vfilter.high_q[9]; not routed in detail
