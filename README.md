@@ -17,7 +17,7 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 - Electrical fails at every corner, worst on a single-strength repair buffer that drives a ring write data net past a macro. Clocks fails on the port skew of clk at slow (0.570 ns against 0.5 ns, D17). Both stay open with their causes in `signoff/pending`.
 - Record fails until a full sign-off run of the current commit is recorded.
 
-Run 18 was stopped in the ECO to free the cores, so it has no final layout. Run 19 (runs/19_hfilter_stage.rst) took the filter change to the global route, where setup after repair reads -0.182 ns on one vertical filter endpoint against run 18's -0.372 ns. The next step is one `make signoff` of this commit from a clean clone, which takes about six hours on this machine.
+Run 18 was stopped in the ECO to free the cores, so it has no final layout. Run 19 (runs/19_hfilter_stage.rst) took the filter change to the global route, where setup after repair reads -0.182 ns on one vertical filter endpoint against run 18's -0.372 ns. The next step is one `make signoff` of this commit from a clean clone, which took about seven hours on this machine in run 17.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
