@@ -5,6 +5,8 @@ set eco_dir $back_dir/eco
 file mkdir $eco_dir $back_reports $back_dir/final
 # Capacitance of each timing corner against the kit's nominal extraction, as the sign-off corners take it
 set rc_corner_factors {slow 1.12 fast 0.88}
+# Func rounds at most, the first included
+set eco_func_rounds 3
 
 # Run each mode's repair in sessions of its own
 # A session holds one mode's constraints, and extraction must not share a session with the database it writes.
@@ -17,6 +19,7 @@ if {![info exists ::env(ECO_STEP)]} {
         exec openroad -no_splash -no_init -threads [sta::thread_count] -exit [info script] >@ stdout 2>@ stderr
     }
     set current $back_dir/10_finish.odb
+    file delete {*}[glob -nocomplain $eco_dir/*.clean]
     # Func goes last: run 14's ECO, func first, met func setup at -0.122 ns on its own estimate, and sign-off of the
     # final layout read -0.911 ns (u_bist.cmp_index to the macros' fail_addr registers, 83 endpoints) after the
     # capture and shift rounds and their extraction. The last repair is now the one on the hardest target.
@@ -24,6 +27,23 @@ if {![info exists ::env(ECO_STEP)]} {
         run_step ECO_STEP extract ECO_INPUT $current
         run_step ECO_STEP repair ECO_INPUT $current ECO_MODE $mode ECO_OUTPUT $eco_dir/11_$mode.odb
         set current $eco_dir/11_$mode.odb
+    }
+    # Repeat the func round on each new extraction until it finds nothing to repair
+    # A round times the nets that it changes on the placement estimate, which puts a net that detours past a macro at
+    # about half its extracted capacitance, and a driver that it sizes up is timed on that estimate too. Run 17's
+    # final layout, after one func round that reported 0 pins over a limit, failed 16 electrical and 6 slack items at
+    # sign-off. A further round sees the extraction of the first round's wires. A round that finds nothing to repair
+    # leaves the marker file <output>.clean.
+    for {set round 2} {$round <= $eco_func_rounds} {incr round} {
+        run_step ECO_STEP extract ECO_INPUT $current
+        run_step ECO_STEP repair ECO_INPUT $current ECO_MODE func ECO_OUTPUT $eco_dir/11_func_$round.odb
+        set current $eco_dir/11_func_$round.odb
+        if {[file exists $current.clean]} {
+            break
+        }
+    }
+    if {![file exists $current.clean]} {
+        puts "sift_fe: the last func round ($current) still repaired; its result is not checked by a further round"
     }
     run_step ECO_STEP write ECO_INPUT $current
     exit
@@ -118,6 +138,7 @@ set electrical_clean [expr {$slew_violations == 0 && $cap_violations == 0 && $wi
 if {$setup >= 0 && $hold >= 0 && ($electrical_clean || $mode ne "func")} {
     puts "sift_fe: $mode mode needs no repair"
     file copy -force $input $output
+    close [open $output.clean w]
     exit
 }
 
