@@ -253,7 +253,11 @@ Implementation findings
        keeps the extraction for untouched nets and estimates the changed ones, and sizes up any
        driver still over a limit. The BIST engine's 42 broadcast nets get a buffer per macro
        pair before the placement repair.
-     - Not yet: run 15 did not reach the ECO
+     - Run 22 on run 18's layout: after one func round, whose own estimate read 0 pins over a
+       limit and setup +0.020 ns, the next extraction read 65 pins over their slew limit, 35 over
+       their capacitance limit and setup -0.295 ns, and after a second round 3, 7 and -0.165 ns.
+       The ECO now repeats the func round on each new extraction, up to three rounds (b34e98f).
+       No sign-off run has read a layout with it yet.
    * - D9
      - In run 14 B the capture and shift rounds of the ECO took func setup from -0.925 ns to
        -1.139 ns. The cause was the capture round's repair_design, which put a sg13g2_buf_1 with
@@ -350,9 +354,15 @@ Implementation findings
        behind an inserted wire buffer and a leaf pull buffer. The tree stage's estimate puts the
        worst of them 0.29 ns after the mean, and routing adds about 0.25 ns.
      - medium
-     - None yet. Port registers need their own early taps or a tree target that the tree stage
-       checks with margin.
-     - Open (pending row sift_fe:clocks)
+     - Tried, not merged (branch port-tree, 4cba8e1): the port registers without a clock gate,
+       and the gates whose registers are at least half port registers, get a tree of their own
+       from a buffer at the port, and the tree stage puts delay cells in front of its roots and
+       early leaves until their registers sit at clk's mean arrival. The balance has to be made
+       on routed clock wires instead.
+     - Run 21, from run 19's scan database to the global route: port registers at the tree stage
+       from -0.168 to +0.164 ns against the mean at slow (run 20, one tree: -0.209 to
+       +0.346 ns), but on the global routes from -0.197 to +0.362 ns against run 19's -0.290 to
+       +0.380 ns. Open (pending row sift_fe:clocks)
 
 Review of the changed clocking and kernels
 ------------------------------------------

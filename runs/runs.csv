@@ -72,3 +72,10 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 19_hfilter_stage,278e964,2026-12-22,place,0.372,,,,,,51.2,placed func setup at slow with ideal clocks; worst now SRAM read data registers; 56242 cells without buffers and ties and 12187 flops at synthesis
 19_hfilter_stage,278e964,2026-12-22,cts,0.089,0.00,0.050,,,1437052,61.9,after the tree stage's last repair; macro lead 1.789 / 0.725 ns
 19_hfilter_stage,278e964,2026-12-22,global_route,-0.182,-0.18,0.022,0,,1440470,62.1,after repair (before -0.841 / TNS -6.55); one endpoint left: u_vfilter.high_q[9]; not routed in detail
+20_rebuild,4bc2e88,2026-12-22,place,0.266,,,,,1292582,55.7,placed func setup at slow with ideal clocks; 56311 cells without buffers and ties and 12201 flops at synthesis
+20_rebuild,4bc2e88,2026-12-22,cts,0.055,0.00,0.050,,,1441635,62.1,after the tree stage's last repair; macro lead 1.708 / 0.693 ns
+20_rebuild,4bc2e88,2026-12-23,global_route,-0.009,-0.01,-0.211,0,,1445649,62.3,after repair (before -0.709 / TNS -5.05); u_extremum.asymmetry[27]; clk port registers up to +0.805 ns on the global routes
+20_rebuild,4bc2e88,2026-12-23,detail_route,,,,,0,,,0 violations after 14 iterations; finishing 3 rounds clean; ECO script of b34e98f
+21_port_tree,4cba8e1,2026-12-23,cts,0.053,0.00,0.050,,,1438620,62.0,branch port-tree on run 19's scan database; clk port registers -0.168 to +0.164 ns at the tree stage; 167 delay cells
+21_port_tree,4cba8e1,2026-12-23,global_route,-0.199,-0.20,0.028,0,,1443052,62.2,after repair (before -0.580 / TNS -3.58); clk port registers -0.197 to +0.362 ns on the global routes; not merged
+22_eco_rounds,b34e98f,2026-12-23,eco,-0.295,-1.37,-0.076,,,1438337,62.0,run 18's layout after one func round (its own estimate +0.020 ns); 65 slew and 35 capacitance misses on the next extraction

@@ -9,15 +9,12 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/17_routed.png" width="240" alt="sift_fe routed, run 17">
 
-**Status: not signed off.** No layout of the current RTL has been routed. The last complete rebuild, run 17 (runs/17_closure.rst), is `make signoff` at 5780791 from a clean clone: it rebuilt every stage to GDS, the ECO and the views, and its sign-off run ended `SIGNOFF FAIL: 24 passed; failed: crossings, clocks, record; open: slack, electrical`. Run 18 (runs/18_failing_items.rst) repeated it from the same flow inputs, with the same figures stage by stage, and read the failing items on its own databases with sign-off runs limited to single checks:
+**Status: not signed off.** No layout of the current RTL has been through sign-off yet. Run 20 (runs/20_rebuild.rst) is `make signoff` from a clean clone at 4bc2e88, fast-forwarded to b34e98f before its ECO. It is the first layout with the wrapper copies of `bist_active` (design review D14), the horizontal filter's registered folds (D15) and the corrected crossings entry (D16). It has placed func setup at +0.266 ns with ideal clocks and the global route with no overflow, at -0.009 ns after repair. The detailed route and finishing stage came out clean. This README was written while the run's ECO was still running, so no sign-off verdict of it is here. The last verdict is run 17's (runs/17_closure.rst, at 5780791): `SIGNOFF FAIL: 24 passed; failed: crossings, clocks, record; open: slack, electrical`. Crossings has passed 13 of 13 since D16. What remains, by item:
 
-- Crossings named a TAP register that takes no clk signal. The entry is corrected, and crossings passes 13 of 13 (design review D16).
-- Setup at slow in func and bist read -0.671 ns on the routed layout before the ECO, behind one `bist_active` register that selected the port inputs of all fourteen SRAM wrappers. Each wrapper now keeps its own copy (D14).
-- On the global routes the horizontal filter's weighting path was the worst (-0.372 ns after repair). The filter now registers its folds a cycle ahead of the weights (D15). Run 19's placement of that RTL reads func setup +0.372 ns with ideal clocks, against run 18's -0.336 ns.
-- Electrical fails at every corner, worst on a single-strength repair buffer that drives a ring write data net past a macro. Clocks fails on the port skew of clk at slow (0.570 ns against 0.5 ns, D17). Both stay open with their causes in `signoff/pending`.
-- Record fails until a full sign-off run of the current commit is recorded.
-
-Run 18 was stopped in the ECO to free the cores, so it has no final layout. Run 19 (runs/19_hfilter_stage.rst) took the filter change to the global route, where setup after repair reads -0.182 ns on one vertical filter endpoint against run 18's -0.372 ns. The next step is one `make signoff` of this commit from a clean clone, which took about seven hours on this machine in run 17.
+- Clocks: the port skew of clk at slow (run 18: 0.570 ns against 0.5 ns). Run 20 keeps one tree, and its port registers reach +0.805 ns on its global routes, so it is expected to fail again. A separate port-register tree balanced with delay cells at the tree stage (run 21, branch `port-tree`, not merged) was within ±0.17 ns on the tree estimate but reached +0.362 ns on the global routes. The balance has to be made on routed clock wires (D17).
+- Electrical and slack: the ECO's func round times what it changes on the placement estimate. On run 18's layout, the next extraction after one round read 65 slew and 35 capacitance misses and setup -0.295 ns where the round had counted none. After a second round it read 3, 7 and -0.165 ns (run 22, runs/22_eco_rounds.rst). The ECO now repeats the func round on each new extraction, up to three rounds (b34e98f), and run 20 is the first layout with it.
+- Record fails until a full sign-off run of the current commit is recorded (`signoff run --record`).
+- IR under BIST has not been measured on a layout since run 14 B.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -34,15 +31,15 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Coverage | 90% of lines and branches | 99.43% lines, 98.60% branches | a4e1d88, `make function` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); the four survivors change no output, as the verification document traces | a4e1d88, `make function` |
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | a4e1d88, `make model-test` |
-| Cells | about 33,000 (estimate), at most 66,000 synthesized | 56,242 without buffers and ties at synthesis, 12,187 flops (278e964); 56,805 and 11,952 before D14 and D15 | run 19; run 18 |
-| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); 51.2% after scan replacement | run 19 |
-| Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.372 ns (run 18: -0.336 ns, on the horizontal filter) | run 19 at 278e964 |
-| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 761 to 762 flops, 3 lockup latches at the scan stage | run 19 |
-| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.789 ns slow, 0.725 ns fast at the tree stage, no delay cell | run 19 |
-| Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.089 ns and +0.050 ns; the test modes' hold repair left func setup at +0.008 ns or better | run 19 |
-| Global route | no overflow | 0 overflow; after repair on the routes setup -0.182 ns on one endpoint (u_vfilter.high_q[9]), hold +0.022 ns (run 18: -0.372 and -0.014 ns) | run 19 |
-| Detailed routing | no violations | 0 after 10 passes | run 18 at 1045481 |
-| Hold buffers | under 10% of cell area | 0.9% after the tree stage | run 19 |
+| Cells | about 33,000 (estimate), at most 66,000 synthesized | 56,311 without buffers and ties at synthesis, 12,201 flops | run 20 at 4bc2e88 |
+| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); 55.7% of the rows beside the macros after placement | run 20 |
+| Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.266 ns (run 18: -0.336 ns, on the horizontal filter) | run 20 |
+| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches at the scan stage | run 20 |
+| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.708 ns slow, 0.693 ns fast at the tree stage, no delay cell | run 20 |
+| Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | run 20 |
+| Global route | no overflow | 0 overflow; after repair on the routes setup -0.009 ns (u_extremum.asymmetry[27]), hold -0.211 ns, left to the ECO's hold rounds (run 19: -0.182 and +0.022 ns) | run 20 |
+| Detailed routing | no violations | 0 after 14 iterations; finishing stage clean after 3 rounds | run 20 |
+| Hold buffers | under 10% of cell area | 0.6% after the tree stage, 0.8% after the global route's repair | run 20 |
 | Static IR on BIST activity | 2% per rail | VDD 1.96%, VSS 2.42% (miss) with the current grid on run 14 B's layout | c1511cd's grid, `make ir_bist` |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | SIGNOFF FAIL on run 17's final layout: 24 checks pass; crossings (fixed since), clocks and record fail; slack and electrical open | run 17 at 5780791 |
 | Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built on run 17's final layout, not checked with `make port_timing`; last checked on run 14 B | run 17; 7022032's scripts on run 14 B |
@@ -59,8 +56,9 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at a4e1d88, beside run 19;
-the commits after it change only documents, run records and the pending list's text.
+`bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at a4e1d88, beside run 19.
+The commits after it change the ECO script, which `make ci` does not run, as well as documents, run records
+and the pending list's text.
 
 | Target | What it does |
 |---|---|
@@ -83,7 +81,8 @@ routing, the finishing stage and the ECO (`FLOW_THREADS`, `BACK_THREADS`, `BACK_
 the detailed router repeats its result only at the same count. In run 18, with nothing else on
 the machine at first, synthesis to the detailed route took 2 hours. Run 17 took about 7 hours for
 `make signoff` in all: 3 hours 20 minutes to the finishing stage, 2 hours for the ECO's three
-rounds, and an hour for the sign-off run.
+rounds, and an hour for the sign-off run. Run 20 reached the end of its finishing stage in 3 hours
+44 minutes beside two experiments at four threads each.
 
 ## Documents
 
