@@ -39,8 +39,12 @@ port registers reach from -0.211 to +0.805 ns against the mean at slow. The late
 ``u_frontend.u_pixel_in.beat_data_0[28]`` and ``[29]``, and the next is
 ``u_ring_mem_1/din_q[0]`` at +0.378 ns. On run 18's global routes an earlier probe read at most
 +0.330 ns, but it skipped every register with a bracketed name, and sign-off then read 0.570 ns on
-``beat_data_0[15]``. This run is therefore expected to fail clocks' port skew
-at slow again (design review D17).
+``beat_data_0[15]``. The ECO's own extraction of the finishing-stage layout
+(``10_finish_slow.spef``, the nominal rules with capacitance times 1.12) puts them from -0.259
+to +0.568 ns against a mean of 4.004 ns at slow, read with the same script: ``u_ring_mem_1/din_q[0]``
+at +0.568 ns, ``beat_data_0[28]`` and ``[29]`` at +0.528 ns, two ring control registers at
++0.458 ns, and the other pixel input registers in the north-west corner at +0.43 to +0.44 ns. This
+run is therefore expected to fail clocks' port skew at slow again (design review D17).
 
 Finishing-stage layout
 ----------------------

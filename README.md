@@ -11,7 +11,7 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 **Status: not signed off.** No layout of the current RTL has been through sign-off yet. Run 20 (runs/20_rebuild.rst) is `make signoff` from a clean clone at 4bc2e88, fast-forwarded to b34e98f before its ECO. It is the first layout with the wrapper copies of `bist_active` (design review D14), the horizontal filter's registered folds (D15) and the corrected crossings entry (D16). It has placed func setup at +0.266 ns with ideal clocks and the global route with no overflow, at -0.009 ns after repair. The detailed route and finishing stage came out clean. This README was written while the run's ECO was still running, so no sign-off verdict of it is here. The last verdict is run 17's (runs/17_closure.rst, at 5780791): `SIGNOFF FAIL: 24 passed; failed: crossings, clocks, record; open: slack, electrical`. Crossings has passed 13 of 13 since D16. What remains, by item:
 
-- Clocks: the port skew of clk at slow (run 18: 0.570 ns against 0.5 ns). Run 20 keeps one tree, and its port registers reach +0.805 ns on its global routes, so it is expected to fail again. A separate port-register tree balanced with delay cells at the tree stage (run 21, branch `port-tree`, not merged) was within ±0.17 ns on the tree estimate but reached +0.362 ns on the global routes. The balance has to be made on routed clock wires (D17).
+- Clocks: the port skew of clk at slow (run 18: 0.570 ns against 0.5 ns). Run 20 keeps one tree. Its port registers reach +0.805 ns on its global routes and +0.568 ns on the ECO's extraction of its finishing-stage layout, so it is expected to fail again. A separate port-register tree balanced with delay cells at the tree stage (run 21, branch `port-tree`, not merged) was within ±0.17 ns on the tree estimate but reached +0.362 ns on the global routes. The balance has to be made on routed clock wires (D17).
 - Electrical and slack: the ECO's func round times what it changes on the placement estimate. On run 18's layout, the next extraction after one round read 65 slew and 35 capacitance misses and setup -0.295 ns where the round had counted none. After a second round it read 3, 7 and -0.165 ns (run 22, runs/22_eco_rounds.rst). The ECO now repeats the func round on each new extraction, up to three rounds (b34e98f), and run 20 is the first layout with it.
 - Record fails until a full sign-off run of the current commit is recorded (`signoff run --record`).
 - IR under BIST has not been measured on a layout since run 14 B.
