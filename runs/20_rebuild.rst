@@ -30,6 +30,17 @@ Figures by stage (from the run's log)
    ECO capture    setup +3.767 ns, hold -0.099 ns before repair; the flow's extraction put
                   146 pins over their slew limit and 117 over their capacitance limit at slow
    ECO shift      setup +3.777 ns, hold -0.063 ns before repair
+   ECO func 1     before repair: setup -0.729 ns (TNS -10.31 ns), hold +0.030 ns, 146 pins over
+                  slew and 117 over capacitance at slow; repair_design 160 buffers on 311 nets,
+                  96 cells resized; the round's own estimate after setup repair +0.008 ns
+                  (u_grad_mem_0/bist_active D pin); 427 nets rerouted
+
+The worst endpoint before the func round, ``u_dog_mem_3/din_q[6]`` at -0.729 ns, starts at
+``u_bist.bist_index[1]``. Its broadcast reaches the wrapper's BIST data logic through
+``u_dog_mem_3/place25833``, a ``sg13g2_buf_1`` that drives 0.32 pF with 1.80 ns of delay. This is
+the same class as the single-strength repair buffers of the electrical misses (design review D8),
+and the index's broadcast across the die was noticed before and left alone (read from
+``11_shift.odb`` with its own extraction, ``report_checks`` at slow).
 
 Port registers on the global routes
 -----------------------------------
@@ -58,7 +69,7 @@ rendered 600 pixels wide. It shows the layout before the ECO.
 State at this record
 --------------------
 
-At 04:05 the ECO's capture and shift rounds were done and its first func round was running. Both
+At 04:25 the ECO's capture and shift rounds were done and its first func round was routing. Both
 test-mode rounds printed "0 nets lose their wires for rerouting" after putting in hold buffers, as
 in run 18, and routed clean. The run goes on after this record was committed: the further func
 rounds, the GDS, the views, the picture, the full sign-off run and ``make checks``. Its figures,
