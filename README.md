@@ -56,9 +56,9 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at a4e1d88, beside run 19.
-The commits after it change the ECO script, which `make ci` does not run, as well as documents, run records
-and the pending list's text.
+`bash .ci/run` in a clean clone with an empty HOME passed in 45 minutes at fa6f74c, beside run 20's
+ECO: design, bench (17 of 17 items), coverage and mutants, 16 model tests with 3 listed misses, the
+floorplan check and the early constraint checks. The commits after it change only run records.
 
 | Target | What it does |
 |---|---|
