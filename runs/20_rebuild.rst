@@ -34,6 +34,8 @@ Figures by stage (from the run's log)
                   slew and 117 over capacitance at slow; repair_design 160 buffers on 311 nets,
                   96 cells resized; the round's own estimate after setup repair +0.008 ns
                   (u_grad_mem_0/bist_active D pin); 427 nets rerouted
+   ECO func 2     before repair, on the first round's extraction: setup -0.077 ns (TNS -0.10 ns),
+                  hold +0.006 ns, 18 pins over slew and 26 over capacitance at slow
 
 The worst endpoint before the func round, ``u_dog_mem_3/din_q[6]`` at -0.729 ns, starts at
 ``u_bist.bist_index[1]``. Its broadcast reaches the wrapper's BIST data logic through
@@ -69,7 +71,7 @@ rendered 600 pixels wide. It shows the layout before the ECO.
 State at this record
 --------------------
 
-At 04:25 the ECO's capture and shift rounds were done and its first func round was routing. Both
+At 04:55 the ECO's first func round was done and its second was repairing. Both
 test-mode rounds printed "0 nets lose their wires for rerouting" after putting in hold buffers, as
 in run 18, and routed clean. The run goes on after this record was committed: the further func
 rounds, the GDS, the views, the picture, the full sign-off run and ``make checks``. Its figures,
