@@ -67,7 +67,7 @@ $(BACK_BUILD)/10_finish.odb: $(BACK_BUILD)/9_route.odb flow-force
 # Last repairs on the routed layout
 eco: $(BACK_FINAL)/sift_fe.odb
 $(BACK_FINAL)/sift_fe.odb: $(BACK_BUILD)/10_finish.odb flow-force
-	@$(FLOW_STAMP) eco $@ $< $(BACK_COMMON) flow/scripts/eco.tcl -- \
+	@$(FLOW_STAMP) eco $@ $< $(BACK_COMMON) flow/scripts/port_clocks.tcl flow/scripts/eco.tcl -- \
 	  openroad -no_splash -no_init -threads $(BACK_ROUTE_THREADS) -exit flow/scripts/eco.tcl
 
 # Stream the layout

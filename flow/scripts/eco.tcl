@@ -1,6 +1,7 @@
 # sift_fe routed repairs
 
 source flow/scripts/back_common.tcl
+source flow/scripts/port_clocks.tcl
 set eco_dir $back_dir/eco
 file mkdir $eco_dir $back_reports $back_dir/final
 # Capacitance of each timing corner against the kit's nominal extraction, as the sign-off corners take it
@@ -23,9 +24,11 @@ if {![info exists ::env(ECO_STEP)]} {
     # Func goes last: run 14's ECO, func first, met func setup at -0.122 ns on its own estimate, and sign-off of the
     # final layout read -0.911 ns (u_bist.cmp_index to the macros' fail_addr registers, 83 endpoints) after the
     # capture and shift rounds and their extraction. The last repair is now the one on the hardest target.
-    foreach mode {capture shift func} {
+    # The first round also moves port registers whose clock arrives outside the window onto a nearer leaf (see
+    # port_clocks.tcl); the later rounds report their spread on each new extraction.
+    foreach mode {capture shift func} port_clocks {1 0 0} {
         run_step ECO_STEP extract ECO_INPUT $current
-        run_step ECO_STEP repair ECO_INPUT $current ECO_MODE $mode ECO_OUTPUT $eco_dir/11_$mode.odb
+        run_step ECO_STEP repair ECO_INPUT $current ECO_MODE $mode ECO_OUTPUT $eco_dir/11_$mode.odb ECO_PORT_CLOCKS $port_clocks
         set current $eco_dir/11_$mode.odb
     }
     # Repeat the func round on each new extraction until it finds nothing to repair
@@ -36,7 +39,7 @@ if {![info exists ::env(ECO_STEP)]} {
     # leaves the marker file <output>.clean.
     for {set round 2} {$round <= $eco_func_rounds} {incr round} {
         run_step ECO_STEP extract ECO_INPUT $current
-        run_step ECO_STEP repair ECO_INPUT $current ECO_MODE func ECO_OUTPUT $eco_dir/11_func_$round.odb
+        run_step ECO_STEP repair ECO_INPUT $current ECO_MODE func ECO_OUTPUT $eco_dir/11_func_$round.odb ECO_PORT_CLOCKS 0
         set current $eco_dir/11_func_$round.odb
         if {[file exists $current.clean]} {
             break
@@ -92,6 +95,7 @@ if {$step ne "repair"} {
 }
 set mode $::env(ECO_MODE)
 set output $::env(ECO_OUTPUT)
+set port_clocks $::env(ECO_PORT_CLOCKS)
 
 # Time the extracted layout in one mode
 # The SPEF is read ahead of the constraints, so that the port budgets count from the extracted clock arrivals.
@@ -120,6 +124,9 @@ if {$mode eq "func"} {
     report_macro_clocks routed
     report_clock_trees routed
 }
+foreach clock {clk pclk tck} {
+    report_port_register_spread routed $clock
+}
 
 # Slew and capacitance over Liberty's limits
 # Routed wires are longer than the placement estimate that repair_design last saw: sign-off of run 13's layout
@@ -135,7 +142,7 @@ puts "sift_fe: routed $mode mode: $wide_clocks clock nets over the fanout limit"
 # Pass a clean layout on untouched
 # Slew, capacitance and clock fanout are the same netlist's in every mode and are repaired in func alone.
 set electrical_clean [expr {$slew_violations == 0 && $cap_violations == 0 && $wide_clocks == 0}]
-if {$setup >= 0 && $hold >= 0 && ($electrical_clean || $mode ne "func")} {
+if {$setup >= 0 && $hold >= 0 && ($electrical_clean || $mode ne "func") && !$port_clocks} {
     puts "sift_fe: $mode mode needs no repair"
     file copy -force $input $output
     close [open $output.clean w]
@@ -157,6 +164,14 @@ foreach net [$block getNets] {
 # Repair with only new and resized cells free to move
 remove_fillers
 global_route -start_incremental
+# Port registers outside the window trade leaves with a plain register nearby; the swapped nets are rerouted below
+# with the rest, and the repairs that follow time them on the placement estimate.
+if {$port_clocks} {
+    foreach clock {clk pclk tck} {
+        balance_port_register_leaves $clock $back_reports/eco_port_clocks_$clock.rpt
+        report_port_register_spread "estimated after the swaps," $clock
+    }
+}
 # A clock net over the fanout limit, as run 14's clkbuf_0_pclk with 32 loads, is split as in the tree stage.
 if {$mode eq "func"} {
     split_wide_clock_nets
