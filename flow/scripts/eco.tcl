@@ -7,7 +7,10 @@ file mkdir $eco_dir $back_reports $back_dir/final
 # Capacitance of each timing corner against the kit's nominal extraction, as the sign-off corners take it
 set rc_corner_factors {slow 1.12 fast 0.88}
 # Func rounds at most, the first included
-set eco_func_rounds 3
+# Run 20's rounds found 146 slew and 117 capacitance misses, then 18 and 26, then 3 capacitance misses, and the third
+# round's buffer on grad_req_wdata[151] left its driver place23169 at 300.3 fF against 300 fF on sign-off's
+# extraction, with no round after it to see that. A round with little to change takes about a quarter of an hour.
+set eco_func_rounds 5
 
 # Run each mode's repair in sessions of its own
 # A session holds one mode's constraints, and extraction must not share a session with the database it writes.
