@@ -188,8 +188,12 @@ if {$mode eq "func"} {
 # -0.925 ns to -1.139 ns before the func round. In func, setup repair follows it and sizes what it added.
 # repair_design finds a net over its limit on the extraction but plans its buffers on the Steiner estimate, which
 # puts the wire of a net that detours past the macros at about half its extracted capacitance. A driver that the
-# extraction still puts over a limit is therefore sized up.
+# extraction puts over a limit is therefore sized up first, while every net still has its extracted parasitics:
+# after repair_design the counts are no longer the extraction's. In run 20's third func round the extraction put
+# place23169/X (a sg13g2_buf_1 on grad_req_wdata[151]) at 300.3 fF; after repair_design the round counted one driver
+# over a limit, not this one, the net was left as it was, and sign-off read the same 300.3 fF on the final layout.
 if {$mode eq "func" && ($slew_violations > 0 || $cap_violations > 0)} {
+    size_overloaded_drivers
     repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
     size_overloaded_drivers
     puts "sift_fe: repaired $mode mode: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
