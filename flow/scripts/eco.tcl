@@ -204,17 +204,20 @@ if {$setup < 0} {
 if {$hold < 0} {
     repair_timing -hold -hold_margin 0.03
 }
+# Each cell gets its own status back afterwards: run 20's ECO left the macros PLACED, not FIRM as the floorplan set
+# them, and the grid generator refuses a layout whose macros are not fixed (PDN-0235).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] ne "LOCKED"} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
 }
 
 # Drop the wires of every net whose pins changed or moved

@@ -108,6 +108,21 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topme
 set end_strap_centre [expr {$strip_end - $topmetal1_pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $end_strap_width -pitch $topmetal1_pitch -nets VDD \
     -number_of_straps 1 -offset [expr {$end_strap_centre - [$core xMin] / double($dbu)}]
+# Carry the straps' pattern on to the rows' west end at the core edge. With the offset set from the east end, the first
+# VDD strap lies 45 um and the first VSS strap 70 um in from the west edge, and on run 20's final layout ir_bist read
+# its worst VSS drop, 36.3 mV (3.02%), at (12, 2400) um on a rail fed from the east only. A narrow VSS strap half a
+# pitch west of the first VDD strap, where the pattern puts the next one, and a narrow VDD strap midway between it and
+# the core edge leave no rail a longer one-sided end than 20 um there. With the grid rebuilt on run 20's final layout
+# with them (run 25), ir_bist read VSS 2.09% and VDD 1.77%, the worst of each in the column channel.
+set first_vdd [expr {[$core xMin] / double($dbu) + $offset}]
+set west_vss_centre [expr {$first_vdd - $topmetal1_pitch / 2}]
+set west_vdd_centre [expr {([$core xMin] / double($dbu) + $west_vss_centre) / 2}]
+foreach net_name {VSS VDD} centre [list $west_vss_centre $west_vdd_centre] {
+    if {$centre - $end_strap_width / 2 < [$core xMin] / double($dbu)} continue
+    add_pdn_stripe -grid core -layer TopMetal1 -width $end_strap_width -pitch $topmetal1_pitch -nets $net_name \
+        -number_of_straps 1 -offset [expr {$centre - [$core xMin] / double($dbu)}]
+    puts [format "sift_fe: a %s strap at the rows' west end, centred at x %.2f um" $net_name $centre]
+}
 # Each rail crossing takes four via columns on every layer, not the strap's full 10 um. A full-width stack blocks
 # Metal2 and Metal4 under 40% of the logic strip at every rail, where the detailed router left most of its
 # violations (run 11). With four columns global routing found 497,082 Metal2 resources against 344,523 (run 12).
