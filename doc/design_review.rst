@@ -257,7 +257,12 @@ Implementation findings
        limit and setup +0.020 ns, the next extraction read 65 pins over their slew limit, 35 over
        their capacitance limit and setup -0.295 ns, and after a second round 3, 7 and -0.165 ns.
        The ECO now repeats the func round on each new extraction, up to three rounds (b34e98f).
-       No sign-off run has read a layout with it yet.
+       Run 20's sign-off read one pin over a limit in four modes: place23169/X at 300.3 fF
+       against 300 fF at slow. The third round's extraction had the same wire; after
+       repair_design the round's count no longer held the pin, so it was not sized up, and no
+       round followed. The ECO now sizes drivers over a limit on the extraction before
+       repair_design as well (b26a010) and runs up to five rounds (25acf80); run 24 is the first
+       layout with both. Open (pending row sift_fe:electrical)
    * - D9
      - In run 14 B the capture and shift rounds of the ECO took func setup from -0.925 ns to
        -1.139 ns. The cause was the capture round's repair_design, which put a sg13g2_buf_1 with
@@ -362,7 +367,33 @@ Implementation findings
      - Run 21, from run 19's scan database to the global route: port registers at the tree stage
        from -0.168 to +0.164 ns against the mean at slow (run 20, one tree: -0.209 to
        +0.346 ns), but on the global routes from -0.197 to +0.362 ns against run 19's -0.290 to
-       +0.380 ns. Open (pending row sift_fe:clocks)
+       +0.380 ns. Run 20's sign-off read 0.561 ns (u_ring_mem_1/din_q[0], 3 of 300 over), as
+       the ECO's own extraction did. Kept (7a58e52): the ECO's first round trades the clock pin
+       nets of each port register outside 0.45 ns with a plain register of the same clock
+       domain within 150 um whose leaf is at least 0.08 ns nearer the mean. Run 23, on run 20's
+       finishing layout: +0.568 ns before, +0.442 ns on the next extraction, 5 swaps. Run 24 is
+       the first full ECO with it. Open (pending row sift_fe:clocks)
+   * - D18
+     - On run 20's final layout ir_bist read VSS 3.02% under BIST activity, worst on the logic
+       strip's west edge. The straps' pattern is set from the strip's east end, so the first VSS
+       strap lies 70 um in from the west edge, and the VSS rails' first 70 um reach a via stack
+       only at their east end.
+     - medium
+     - Kept (050bd04): a 5 um VSS strap where the pattern puts the next one west, and a 5 um VDD
+       strap midway between it and the core edge.
+     - Run 25, the grid rebuilt on run 20's layout: VSS 2.09% and VDD 1.77%, the worst of each
+       in the column channel; a further VSS strap at the channel's east end changed nothing and
+       was not kept. Open (pending row ir_bist)
+   * - D19
+     - The starting utilization on run 20's placement is 51.49% against the specification's
+       53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and
+       the RTL changes after it (D7's clock gates in place of register enables, D14, D15) took
+       cell area out.
+     - low
+     - None: the outline is held to the one declared at freeze, and fixes live inside it.
+     - make checks on run 20. The floorplan check of CI counts the cells at global placement
+       with their buffers (54.7% at 6dd2f97) and passes; the two checks measure different
+       figures. Open (pending row utilization)
 
 Review of the changed clocking and kernels
 ------------------------------------------

@@ -68,13 +68,98 @@ Finishing-stage layout
 ``runs/20_finish.png`` was made by ``flow/scripts/picture.tcl``, pointed at ``10_finish.odb`` and
 rendered 600 pixels wide. It shows the layout before the ECO.
 
-State at this record
---------------------
+The ECO's end
+-------------
 
-At 04:55 the ECO's first func round was done and its second was repairing. Both
-test-mode rounds printed "0 nets lose their wires for rerouting" after putting in hold buffers, as
-in run 18, and routed clean. The run goes on after this record was committed: the further func
-rounds, the GDS, the views, the picture, the full sign-off run and ``make checks``. Its figures,
-the failing items and the record (``signoff run --record``) are to be read from its build folder
-when it ends. Runs 21 and 22 ran beside it at four threads each until 04:02, so its stage times
-are longer than the machine allows alone.
+The end of the session stopped the run at about 05:02, while the ECO's second func round was
+routing. The ECO keeps each round's database, so the run was taken on at 05:45 from the first func
+round's saved result (``11_func.odb`` and its extraction) by a shell script outside the repository
+that calls the same script (``flow/scripts/eco.tcl`` of b34e98f) step by step, as the script's
+own loop does, at the same 14 threads: round 2's repair, the extraction, round 3's repair and the
+write step. The GDS, views and picture
+then ran through ``make -o build/back/final/sift_fe.odb gds views picture``, and the sign-off run
+and the project's checks through ``make -o build/back/final/sift_fe.odb -k -j 2 signoff-run
+checks``. The ECO stage has no stamp of its own in this build folder for that reason.
+
+.. code-block:: text
+
+   ECO func 2     (from 11_func.odb's extraction) setup -0.077 ns, TNS -0.10 ns, hold +0.006 ns;
+                  18 pins over slew and 26 over capacitance at slow; repair_design 17 buffers on
+                  161 nets, 17 cells resized; 8 drivers sized up; 86 nets rerouted, 0 violations
+   ECO func 3     setup +0.016 ns, hold +0.006 ns, 0 pins over slew, 3 over capacitance;
+                  repair_design 3 buffers, 3 cells resized; 1 driver sized up; 17 nets rerouted,
+                  0 violations; the script's limit of three rounds ended it, so its result was
+                  not extracted again by the ECO
+
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/sift_fe.toml -j 8 --out build/signoff/full``, 06:57 to 08:40, beside run 24's ECO and a CI rehearsal from 07:37:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sift_fe (not signed off): 25 passed; failed: slack; open: clocks, electrical,
+   record; not applicable: lock, frozen, rebuilt, levels, faults
+
+   PASS  design 14/14, size 2/2, structure 7/7, equiv 6/6, placement 3/3, crossings 13/13,
+         grid 7/7, bench 17/17, antenna 1/1, parasitics 3/3, corners 18/18, coverage 3/3,
+         gatesim 24/24, macros 7/7, power 5/5, routing 6/6, ir 2/2, sdc 44/44, constrained 33/33,
+         exceptions 3/3, lvs 10/10, rtl 7/7, mutants 2/2, drc 3/3, goals 3/3
+   FAIL  slack 84 of 85 (the pending row under which nothing failed)
+   OPEN  clocks 42 of 44, electrical 33 of 37, record 13 of 19
+   N/A   lock (the clone has no lock beside it), frozen, rebuilt, levels, faults
+
+   figures: setup_slack_ns 0.016406, hold_slack_ns 0.006412, synth_cells 67368,
+            cell_area_um2 1.4551e+06, power_mw 102.6, die_area_um2 6.4781e+06
+
+- Slack: every setup, hold and pulse-width item met in func, bist, shift and capture at slow,
+  typical and fast. The group fails only on its pending row, under which nothing failed
+  ("nothing fails under the pending row sift_fe:slack: remove the row"); the row is gone since
+  6dd2f97.
+- Electrical: one pin, ``place23169/X`` (a ``sg13g2_buf_1`` on ``grad_req_wdata[151]``), at
+  300.3 fF against 300 fF at slow in all four modes. Its net's extracted wire is 295.4 fF in the
+  ECO's extraction before round 3 (``11_func_2_slow.spef``) and in sign-off's (0.2638 pF at a
+  capacitance unit of 1.12 pF). Round 3 counted three pins over before its repair and one driver
+  over after ``repair_design``; ``place23169`` stayed a ``sg13g2_buf_1``, so the count after
+  ``repair_design`` no longer held it. The ECO now sizes such drivers before ``repair_design``
+  too (b26a010) and runs up to five func rounds (25acf80). The timer's fanout reports list
+  ``fanout31785/X`` with 9 loads; five of them are antenna diodes, which sign-off leaves out of
+  fanout.
+- Record: six figures differ from run 14 B's in ``runs/signoff.csv`` (cell area, synthesized
+  cells, power, setup slack, timed and excepted endpoints); this run was not made with
+  ``--record``, since it is not of the current commit.
+- Clocks: the port skew of clk at slow, 0.561 ns against 0.5 ns, ``u_ring_mem_1/din_q[0]`` at
+  4.596 ns against a mean of 4.035 ns, 3 of 300 port registers over, in func and bist. The ECO's
+  own extraction of the finishing layout had read the same register at +0.568 ns, and its round
+  2 extraction at +0.561 ns with the same mean, so the ECO's figures match sign-off's here. Run 23
+  tries the fix.
+
+The project's own checks (``make checks``, same build):
+
+.. code-block:: text
+
+   scan_sim      PASS 51281 bits compared, 16 chains flushed, 14 of 14 macros observed
+   xprop_sim     PASS 76403 control output samples, none unknown
+   hold_share    PASS hold share 2.16% (limit 10%)
+   scan_chains   PASS lengths 762 to 763 (0.13%), 3 lockup latches, each where the clock changes
+   utilization   FAIL starting utilization 51.49% is outside 53 +/- 1%
+   clock_offset  FAIL u_ring_mem_1/din_q[0] (port scan_out[9]) +0.513 ns from the clk mean at slow
+                 (bound 0.500 ns); macro clock offset at least 1.724 ns at slow, 0.765 ns at fast
+   ir_bist       FAIL VSS 36.3 mV (3.02%) at (12, 2400) um; VDD 21.2 mV (1.77%); 308.3 mW
+   pin_table     PASS 228 signal pins in order
+   port_timing   PASS every mode and corner within 0.050 ns of the layout
+
+``clock_offset`` counts 302 port registers and takes its mean from its own arrival figures,
+3.858 ns at slow, so its +0.513 ns differs from sign-off's +0.561 ns on the same register. The
+utilization miss comes from the RTL changes after freeze against the outline that the project has
+held since freeze; it is in ``signoff/pending``. The worst ``ir_bist`` cell sits on the logic
+strip's west edge, 70 um from the first VSS strap (run 25).
+
+Final layout
+------------
+
+.. image:: 20_final.png
+   :width: 300
+
+``runs/20_final.png`` was made by ``flow/scripts/picture.tcl``, pointed at the final database and
+rendered 600 pixels wide.

@@ -79,3 +79,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 21_port_tree,4cba8e1,2026-12-23,cts,0.053,0.00,0.050,,,1438620,62.0,branch port-tree on run 19's scan database; clk port registers -0.168 to +0.164 ns at the tree stage; 167 delay cells
 21_port_tree,4cba8e1,2026-12-23,global_route,-0.199,-0.20,0.028,0,,1443052,62.2,after repair (before -0.580 / TNS -3.58); clk port registers -0.197 to +0.362 ns on the global routes; not merged
 22_eco_rounds,b34e98f,2026-12-23,eco,-0.295,-1.37,-0.076,,,1438337,62.0,run 18's layout after one func round (its own estimate +0.020 ns); 65 slew and 35 capacitance misses on the next extraction
+20_rebuild,4bc2e88,2026-12-23,eco,0.016,0.00,0.006,,0,1455064,62.7,three func rounds (ECO of b34e98f; rounds 2 and 3 taken on by hand after the session end); sign-off: SIGNOFF FAIL, 25 checks PASS; slack FAIL only on its stale pending row; clocks OPEN (port skew 0.561 ns); electrical OPEN (place23169/X 300.3 fF); record OPEN; DRC and LVS clean
+23_port_leaves,7a58e52,2026-12-23,eco,,,-0.063,,0,1450983,62.5,capture round with the port-leaf swaps on run 20's finishing layout at four threads; clk port registers +0.568 ns before and +0.442 ns on the next extraction at slow; 5 swaps; hold is the shift round's before repair
+25_grid_west_end,050bd04,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with the west-end straps; ir_bist VSS 3.02% to 2.09% and VDD 1.77%; probe only

@@ -7,14 +7,16 @@ AXI4-Stream port. Four octaves share one datapath by time division, with fourtee
 and no frame store. An APB3 port holds the configuration and status, and an IEEE 1149.1 TAP starts
 the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz core clock.
 
-<img src="runs/17_routed.png" width="240" alt="sift_fe routed, run 17">
+<img src="runs/20_final.png" width="240" alt="sift_fe final layout, run 20">
 
-**Status: not signed off.** No layout of the current RTL has been through sign-off yet. Run 20 (runs/20_rebuild.rst) is `make signoff` from a clean clone at 4bc2e88, fast-forwarded to b34e98f before its ECO. It is the first layout with the wrapper copies of `bist_active` (design review D14), the horizontal filter's registered folds (D15) and the corrected crossings entry (D16). It has placed func setup at +0.266 ns with ideal clocks and the global route with no overflow, at -0.009 ns after repair. The detailed route and finishing stage came out clean. This README was written while the run's ECO was still running, so no sign-off verdict of it is here. The last verdict is run 17's (runs/17_closure.rst, at 5780791): `SIGNOFF FAIL: 24 passed; failed: crossings, clocks, record; open: slack, electrical`. Crossings has passed 13 of 13 since D16. What remains, by item:
+**Status: not signed off.** Run 20 (runs/20_rebuild.rst) is the first layout of the current RTL through sign-off: `make signoff` from a clean clone at 4bc2e88, with the ECO script of b34e98f. Its verdict is `SIGNOFF FAIL: 25 passed; failed: slack; open: clocks, electrical, record`. Slack is met in every mode and corner (setup +0.016 ns, hold +0.006 ns); the slack group failed only because its pending row no longer covered a failure, and the row is gone (6dd2f97). DRC, LVS, antennas, IR on the workload, power, gate-level simulation and equivalence pass. What remains, by item:
 
-- Clocks: the port skew of clk at slow (run 18: 0.570 ns against 0.5 ns). Run 20 keeps one tree. Its port registers reach +0.805 ns on its global routes and +0.568 ns on the ECO's extraction of its finishing-stage layout, so it is expected to fail again. A separate port-register tree balanced with delay cells at the tree stage (run 21, branch `port-tree`, not merged) was within ±0.17 ns on the tree estimate but reached +0.362 ns on the global routes. The balance has to be made on routed clock wires (D17).
-- Electrical and slack: the ECO's func round times what it changes on the placement estimate. On run 18's layout, the next extraction after one round read 65 slew and 35 capacitance misses and setup -0.295 ns where the round had counted none. After a second round it read 3, 7 and -0.165 ns (run 22, runs/22_eco_rounds.rst). The ECO now repeats the func round on each new extraction, up to three rounds (b34e98f), and run 20 is the first layout with it.
-- Record fails until a full sign-off run of the current commit is recorded (`signoff run --record`).
-- IR under BIST has not been measured on a layout since run 14 B.
+- Clocks: the port skew of clk at slow, 0.561 ns against 0.5 ns (`u_ring_mem_1/din_q[0]`, 3 of 300 port registers over). The ECO now moves such a register onto a nearer clock leaf by trading clock pins with a plain register of its domain (7a58e52, design review D17). On run 20's finishing layout that took clk's port registers from +0.568 to +0.442 ns on the next extraction (run 23, runs/23_port_leaves.rst).
+- Electrical: one pin, `place23169/X` at 300.3 fF against 300 fF at slow. The ECO saw it on its third round's extraction but lost it from its count after `repair_design`. It now sizes such drivers before `repair_design` (b26a010) and runs up to five func rounds (25acf80).
+- Record: `runs/signoff.csv` still holds run 14 B's figures. It needs `signoff run --record` on a full run of the final commit.
+- The project's own checks on run 20: scan_sim, xprop_sim, hold_share, scan_chains, pin_table and port_timing pass. clock_offset fails on the same register (+0.513 ns by its own mean). ir_bist fails: VSS reads 3.02%, worst on the logic strip's west edge. The grid now has straps at that edge (050bd04); rebuilt on run 20's layout it read 2.09% (run 25, runs/25_grid_west_end.rst). Utilization fails: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL freeze (design review D19).
+
+Run 24 is run 20's finishing layout through the ECO of b26a010, the first with the port-leaf swaps and the new electrical sizing. It started at 07:37 and was still running when this was written. The grid change of 050bd04 needs a rebuild from the power grid stage on, so the next full `make signoff` is of 050bd04 or later.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -32,17 +34,19 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); the four survivors change no output, as the verification document traces | a4e1d88, `make function` |
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | a4e1d88, `make model-test` |
 | Cells | about 33,000 (estimate), at most 66,000 synthesized | 56,311 without buffers and ties at synthesis, 12,201 flops | run 20 at 4bc2e88 |
-| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); 55.7% of the rows beside the macros after placement | run 20 |
+| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); starting utilization 51.49% (miss: outside 53 +/- 1%, design review D19); 55.7% of the rows beside the macros after placement | run 20, `make checks` |
 | Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.266 ns (run 18: -0.336 ns, on the horizontal filter) | run 20 |
 | Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches at the scan stage | run 20 |
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.708 ns slow, 0.693 ns fast at the tree stage, no delay cell | run 20 |
 | Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | run 20 |
 | Global route | no overflow | 0 overflow; after repair on the routes setup -0.009 ns (u_extremum.asymmetry[27]), hold -0.211 ns, left to the ECO's hold rounds (run 19: -0.182 and +0.022 ns) | run 20 |
 | Detailed routing | no violations | 0 after 14 iterations; finishing stage clean after 3 rounds | run 20 |
-| Hold buffers | under 10% of cell area | 0.6% after the tree stage, 0.8% after the global route's repair | run 20 |
-| Static IR on BIST activity | 2% per rail | VDD 1.96%, VSS 2.42% (miss) with the current grid on run 14 B's layout | c1511cd's grid, `make ir_bist` |
-| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | SIGNOFF FAIL on run 17's final layout: 24 checks pass; crossings (fixed since), clocks and record fail; slack and electrical open | run 17 at 5780791 |
-| Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built on run 17's final layout, not checked with `make port_timing`; last checked on run 14 B | run 17; 7022032's scripts on run 14 B |
+| Hold buffers | under 10% of cell area | 0.6% after the tree stage, 0.8% after the global route's repair; hold share 2.16% on the final layout (hold and other delay cells) | run 20, `make checks` |
+| Static IR on BIST activity | 2% per rail | VDD 1.77%, VSS 3.02% (miss) on run 20's final layout; with 050bd04's grid rebuilt on that layout VSS 2.09% (miss), VDD 1.77% | run 20 `make checks`; run 25 |
+| Routed setup and hold, every mode, slow, typical and fast | met | setup +0.016 ns, hold +0.006 ns at sign-off | run 20 |
+| Port register skew, clk | within 0.5 ns of the mean at every corner | 0.561 ns at slow (miss); +0.442 ns on the ECO's extraction after 7a58e52's swaps on run 20's finishing layout | run 20 sign-off; run 23 |
+| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | SIGNOFF FAIL on run 20's final layout: 25 checks pass, DRC and LVS among them; slack fails only on its stale pending row; clocks, electrical (one pin at 300.3 fF) and record open | run 20 at 4bc2e88 (ECO of b34e98f) |
+| Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built on run 20's final layout; `make port_timing` passes in every mode and corner (within 0.050 ns of the layout) and `make pin_table` passes; not a released layout | run 20, `make checks` |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
 reported against the estimate rather than used to choose SCALES.
@@ -56,9 +60,11 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`bash .ci/run` in a clean clone with an empty HOME passed in 45 minutes at fa6f74c, beside run 20's
-ECO: design, bench (17 of 17 items), coverage and mutants, 16 model tests with 3 listed misses, the
-floorplan check and the early constraint checks. The commits after it change only run records.
+`bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at 6dd2f97, beside run
+24's ECO and run 20's sign-off run: design, bench (17 of 17 items; 89 s of simulation under that
+load, against the 40 s target), coverage and mutants, 16 model tests with 3 listed misses, the
+floorplan check and the early constraint checks. The commits after it change only documents and
+run records.
 
 | Target | What it does |
 |---|---|
