@@ -192,9 +192,29 @@ if {$mode eq "func"} {
 # after repair_design the counts are no longer the extraction's. In run 20's third func round the extraction put
 # place23169/X (a sg13g2_buf_1 on grad_req_wdata[151]) at 300.3 fF; after repair_design the round counted one driver
 # over a limit, not this one, the net was left as it was, and sign-off read the same 300.3 fF on the final layout.
+# The drivers sized here are kept from repair_design, which resizes on the estimate: in run 24's third and fourth
+# func rounds place23166, sized up from the extraction, was a sg13g2_buf_1 again after repair_design, and the next
+# extraction put the same pin over its limit again.
 if {$mode eq "func" && ($slew_violations > 0 || $cap_violations > 0)} {
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
     size_overloaded_drivers
+    set sized_first {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters_before [$inst getName]] && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+            lappend sized_first $inst
+        }
+    }
+    foreach inst $sized_first {
+        $inst setDoNotTouch 1
+    }
     repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
+    foreach inst $sized_first {
+        $inst setDoNotTouch 0
+    }
+    puts "sift_fe: [llength $sized_first] drivers sized on the extraction were kept from repair_design"
     size_overloaded_drivers
     puts "sift_fe: repaired $mode mode: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 }
