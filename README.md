@@ -16,7 +16,7 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 - Record: `runs/signoff.csv` still holds run 14 B's figures. It needs `signoff run --record` on a full run of the final commit.
 - The project's own checks on run 20: scan_sim, xprop_sim, hold_share, scan_chains, pin_table and port_timing pass. clock_offset fails on the same register (+0.513 ns by its own mean). ir_bist fails: VSS reads 3.02%, worst on the logic strip's west edge. The grid now has straps at that edge (050bd04); rebuilt on run 20's layout it read 2.09% (run 25, runs/25_grid_west_end.rst). Utilization fails: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL freeze (design review D19).
 
-Run 24 (runs/24_eco_port_leaves.rst) is run 20's finishing layout through the ECO of b26a010, with the port-leaf swaps and the sizing ahead of `repair_design`. When this was written its sign-off run had read slack 84 of 84 and electrical clean (that group failed only on its pending row, removed since); its clocks, DRC and LVS items and verdict were not yet read. Its `make checks` passed clock_offset (+0.395 ns at slow). The grid change of 050bd04 needs a rebuild from the power grid stage, and run 26, `make signoff` of 2fdf29f from an empty build folder, was at its detailed route when this was written; it has no ECO change after b26a010.
+Run 24 (runs/24_eco_port_leaves.rst) is run 20's finishing layout through the ECO of b26a010, with the port-leaf swaps and the sizing ahead of `repair_design`. When this was written its sign-off run had read slack 84 of 84 and electrical clean (that group failed only on its pending row, removed since); its clocks, DRC and LVS items and verdict were not yet read. Its `make checks` passed clock_offset (+0.395 ns at slow). The grid change of 050bd04 needs a rebuild from the power grid stage, and run 26, `make signoff` of 2fdf29f from an empty build folder, was at its detailed route when this was written; it does not have ebafb0c's ECO change (drivers sized on the extraction kept from `repair_design`).
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
