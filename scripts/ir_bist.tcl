@@ -181,28 +181,38 @@ foreach rail {VDD VSS} {
         check_stop [format "the grid solver took %.1f mW, not the %.1f mW estimated" [expr {1e3 * $solved_power}] \
             [expr {1e3 * ($total + $macro_total)}]]
     }
-    set drop_pct [expr {100.0 * $drop / $supply}]
-    set worst [expr {max($worst, $drop_pct)}]
-
-    # Find the worst cell pin
+    # Find the worst cell pin. The report gives the drop to three digits only (2.40e-02 V), which read 2.00% for a pin
+    # at 24.025 mV in run 27's probe, so the drop is the larger of the report's and the worst pin's.
     set channel [open $out_dir/$rail.voltage.csv]
     gets $channel
     set worst_pin ""
     set worst_level [expr {$rail eq "VDD" ? 1e9 : -1e9}]
+    set pins 0
     while {[gets $channel line] >= 0} {
         lassign [split $line ,] inst term layer x y voltage
+        if {![string is double -strict $voltage]} {
+            check_stop "unreadable line in $rail.voltage.csv: $line"
+        }
+        incr pins
         if {($rail eq "VDD" && $voltage < $worst_level) || ($rail eq "VSS" && $voltage > $worst_level)} {
             set worst_level $voltage
             set worst_pin [format "%s at (%.0f, %.0f) um" [string map {\\ ""} $inst] $x $y]
         }
     }
     close $channel
-    check_say [format "%s worst drop %.2f mV, %.2f%% of %.2f V, limit %.0f%%, worst cell %s" $rail [expr {1e3 * $drop}] \
+    if {$pins == 0} {
+        check_stop "$rail.voltage.csv holds no cell pin"
+    }
+    set pin_drop [expr {$rail eq "VDD" ? $supply - $worst_level : $worst_level}]
+    set drop [expr {max($drop, $pin_drop)}]
+    set drop_pct [expr {100.0 * $drop / $supply}]
+    set worst [expr {max($worst, $drop_pct)}]
+    check_say [format "%s worst drop %.3f mV, %.3f%% of %.2f V, limit %.0f%%, worst cell %s" $rail [expr {1e3 * $drop}] \
         $drop_pct $supply $limit_pct $worst_pin]
     if {$drop_pct > $limit_pct} {
         set note [expr {$fault eq "one_pad" ? ", fed from one pad" : ""}]
-        check_miss [format "%s drops %.2f%% under BIST activity, the limit is %.0f%%%s" $rail $drop_pct $limit_pct $note]
+        check_miss [format "%s drops %.3f%% under BIST activity, the limit is %.0f%%%s" $rail $drop_pct $limit_pct $note]
     }
 }
 
-check_end [format "worst static drop %.2f%% of %.2f V under BIST activity (limit %.0f%% a rail)" $worst $supply $limit_pct]
+check_end [format "worst static drop %.3f%% of %.2f V under BIST activity (limit %.0f%% a rail)" $worst $supply $limit_pct]
