@@ -83,3 +83,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 23_port_leaves,7a58e52,2026-12-23,eco,,,-0.063,,0,1450983,62.5,capture round with the port-leaf swaps on run 20's finishing layout at four threads; clk port registers +0.568 ns before and +0.442 ns on the next extraction at slow; 5 swaps; hold is the shift round's before repair
 25_grid_west_end,050bd04,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with the west-end straps; ir_bist VSS 3.02% to 2.09% and VDD 1.77%; probe only
 24_eco_port_leaves,b26a010,2026-12-23,eco,0.020,0.00,0.020,,0,1455209,62.7,five func rounds on run 20's finishing layout; clk port registers +0.441 ns on the ECO's extraction; sign-off at landing: slack 84 of 84 and electrical clean (fails only on its stale pending row); clocks DRC LVS not yet read
+27_grid_rail_ends,b08a439,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with a strap at every rail end (branch grid-rail-ends); ir_bist VSS 2.09% to 2.002% and VDD 1.77% to 1.842%; pdngen dropped straps 2 um from the other net's; probe only
