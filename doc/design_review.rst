@@ -382,8 +382,11 @@ Implementation findings
      - Kept (050bd04): a 5 um VSS strap where the pattern puts the next one west, and a 5 um VDD
        strap midway between it and the core edge.
      - Run 25, the grid rebuilt on run 20's layout: VSS 2.09% and VDD 1.77%, the worst of each
-       in the column channel; a further VSS strap at the channel's east end changed nothing and
-       was not kept. Open (pending row ir_bist)
+       in the column channel. The further VSS strap at the channel's east end was dropped by
+       pdngen without a message (run 27), so that trial measured the same grid. Run 27: a strap
+       at every rail end, with a VDD strap centred on the channel's east end (branch
+       grid-rail-ends, not on main), read VSS 2.002% and VDD 1.842%, the worst VSS cells a
+       vertical filter adder on 20 um of rail between two straps. Open (pending row ir_bist)
    * - D19
      - The starting utilization on run 20's placement is 51.49% against the specification's
        53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and
