@@ -75,7 +75,10 @@ straps read 17.3 mV. Within 6 um east of the western strap the drop rises to 23 
 peaks at 24.0 mV. So about 17 mV is taken on the straps and their vias from the six pins, and
 about 7 mV on 20 um of Metal1 rail carrying the adder's current. No rail end or missing via
 causes it. Halving that part needs shorter rail spans, more straps or closer pitch. That is a
-change to the strap pitch, which moves every via stack in the logic strip, and it was not tried.
+change to the strap pitch, which moves every via stack in the logic strip. One probe with 8 um
+straps at a 40 um pitch was started and stopped without a figure: the rail-end rule as written
+takes the 10 um strap's 5 um over the channel's rows, and at 8 um it added a narrow strap that
+pdngen then dropped (the new check stopped the script, as it should).
 
 Why it is not on main
 ---------------------
