@@ -26,17 +26,44 @@ The same three pins came back in rounds 3 to 5 (read on ``11_func_3`` with its e
 ``sg13g2_buf_1`` again after ``repair_design``. The ECO now keeps such drivers from
 ``repair_design`` (the commit after 2fdf29f); no full ECO has run with it.
 
-State at landing (11:55): the sign-off run was still going. Items read so far:
+Sign-off
+--------
+
+The first sign-off run stopped when the session ended. By then it had read these groups:
 
 .. code-block:: text
 
    PASS  design, size, structure, equiv, placement, antenna, crossings, parasitics, corners,
-         coverage
+         coverage, bench, grid, power
    PASS  slack 84 of 84
    FAIL  electrical 37 of 38: only "nothing fails under the pending row sift_fe:electrical";
-         no pin over a limit at any corner in any mode
+         no pin over a limit at any corner in any mode (the row was removed at 85afaca)
+
+The groups it had not read were run next on the same database, in the same clone, with
+``signoff run signoff/sift_fe.toml --only clocks,constrained,drc,exceptions,gatesim,goals,ir,lvs,
+macros,mutants,record,routing,rtl,sdc -j 2 --out build/signoff/rest`` (12:38 to 17:00, nice 10,
+beside run 26):
+
+.. code-block:: text
+
+   PASS  macros, lvs, routing, rtl, ir, exceptions, constrained, sdc, gatesim (24 of 24),
+         mutants (28 of 30, 18 of 20 in control logic), drc (3 of 3)
+   FAIL  clocks 44 of 45: only "nothing fails under the pending row sift_fe:clocks";
+         port_skew_ns 0.442 (limit 0.5), clock_skew_ns 0.942
+   ERROR goals: this partial run measured no bench_frame_cycles, bench_bist_cycles or
+         die_area_um2 (their groups were in the first run), so it could not judge them
+   OPEN  record 5 of 7: timed_endpoints 151,810 and excepted_endpoints 50,298 against run 14 B's
+         140,510 and 46,022 in runs/signoff.csv
+   SIGNOFF FAIL (partial): 11 passed; failed: clocks, goals; open: record
+
+Between the two runs, every group of sign-off was read on run 24's final layout. Apart from
+the stale pending rows and the partial run's goals, the only groups not passed are record (open)
+and goals, which no single run judged. The pending row sift_fe:clocks is removed.
 
 ``make checks`` on the same layout: scan_sim, xprop_sim, hold_share (2.16%), scan_chains,
 pin_table, port_timing and clock_offset PASS (clk port registers within +0.395 ns of the mean at
-slow by its own mean, +0.251 ns at fast); utilization (51.49%) and ir_bist (VSS 3.02%, the grid
-of run 20) FAIL. The clocks group of sign-off, DRC, LVS and the verdict were not yet read.
+slow by its own mean, +0.251 ns at fast). utilization (51.49%) and ir_bist (VSS 3.02%, the grid
+of run 20) FAIL.
+
+Run 24 is not a clean run: its stages up to finishing are run 20's, built at 4bc2e88, and its
+sign-off was read in two parts. Run 26 is the clean run of main.
