@@ -56,9 +56,10 @@ beside run 26):
          140,510 and 46,022 in runs/signoff.csv
    SIGNOFF FAIL (partial): 11 passed; failed: clocks, goals; open: record
 
-Between the two runs, every group of sign-off was read on run 24's final layout. Apart from
-the stale pending rows and the partial run's goals, the only groups not passed are record (open)
-and goals, which no single run judged. The pending row sift_fe:clocks is removed.
+Between the two runs, all groups but five were read on run 24's final layout. lock, frozen,
+rebuilt, levels and faults were in neither part; the first run had not printed them when it
+stopped. Of the groups read, only the stale pending rows failed, record is open, and goals was
+judged by neither part. The pending row sift_fe:clocks is removed.
 
 ``make checks`` on the same layout: scan_sim, xprop_sim, hold_share (2.16%), scan_chains,
 pin_table, port_timing and clock_offset PASS (clk port registers within +0.395 ns of the mean at

@@ -82,6 +82,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 20_rebuild,4bc2e88,2026-12-23,eco,0.016,0.00,0.006,,0,1455064,62.7,three func rounds (ECO of b34e98f; rounds 2 and 3 taken on by hand after the session end); sign-off: SIGNOFF FAIL, 25 checks PASS; slack FAIL only on its stale pending row; clocks OPEN (port skew 0.561 ns); electrical OPEN (place23169/X 300.3 fF); record OPEN; DRC and LVS clean
 23_port_leaves,7a58e52,2026-12-23,eco,,,-0.063,,0,1450983,62.5,capture round with the port-leaf swaps on run 20's finishing layout at four threads; clk port registers +0.568 ns before and +0.442 ns on the next extraction at slow; 5 swaps; hold is the shift round's before repair
 25_grid_west_end,050bd04,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with the west-end straps; ir_bist VSS 3.02% to 2.09% and VDD 1.77%; probe only
-24_eco_port_leaves,b26a010,2026-12-23,eco,0.020,0.00,0.020,,0,1455209,62.7,five func rounds on run 20's finishing layout; clk port registers +0.441 ns on the ECO's extraction; sign-off in two parts: every group passes but for stale pending rows (clocks: port skew 0.442 ns; electrical) and record (open); goals not judged by either part; DRC and LVS clean
+24_eco_port_leaves,b26a010,2026-12-23,eco,0.020,0.00,0.020,,0,1455209,62.7,five func rounds on run 20's finishing layout; clk port registers +0.441 ns on the ECO's extraction; sign-off in two parts (lock frozen rebuilt levels faults in neither): the groups read pass but for stale pending rows (clocks: port skew 0.442 ns; electrical) and record (open); goals not judged by either part; DRC and LVS clean
 27_grid_rail_ends,b08a439,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with a strap at every rail end (branch grid-rail-ends); ir_bist VSS 2.09% to 2.002% and VDD 1.77% to 1.842%; pdngen dropped straps 2 um from the other net's; probe only
 26_clean_rebuild,2fdf29f,2026-12-23,eco,-0.009,-0.01,-0.211,0,0,1445632,62.3,make signoff from an empty build folder (main pulled to 7dfd9cc in its clone for the ECO on); stages to the global route match run 20's; detailed route and finishing clean; ECO running at landing; figures are the global route's repair
