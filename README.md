@@ -9,14 +9,15 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/20_final.png" width="240" alt="sift_fe final layout, run 20">
 
-**Status: not signed off.** Run 20 (runs/20_rebuild.rst) is the first layout of the current RTL through sign-off: `make signoff` from a clean clone at 4bc2e88, with the ECO script of b34e98f. Its verdict is `SIGNOFF FAIL: 25 passed; failed: slack; open: clocks, electrical, record`. Slack is met in every mode and corner (setup +0.016 ns, hold +0.006 ns); the slack group failed only because its pending row no longer covered a failure, and the row is gone (6dd2f97). DRC, LVS, antennas, IR on the workload, power, gate-level simulation and equivalence pass. What remains, by item:
+**Status: not signed off.** The figures below come from main up to 80861ac; the RTL and the flow's stages ahead of the ECO are those of 2fdf29f. Issues 10 (closure) and 11 (hand-off views, documents and release 1.0) are both open.
 
-- Clocks: the port skew of clk at slow, 0.561 ns against 0.5 ns (`u_ring_mem_1/din_q[0]`, 3 of 300 port registers over). The ECO now moves such a register onto a nearer clock leaf by trading clock pins with a plain register of its domain (7a58e52, design review D17). On run 20's finishing layout that took clk's port registers from +0.568 to +0.442 ns on the next extraction (run 23, runs/23_port_leaves.rst).
-- Electrical: one pin, `place23169/X` at 300.3 fF against 300 fF at slow. The ECO saw it on its third round's extraction but lost it from its count after `repair_design`. It now sizes such drivers before `repair_design` (b26a010) and runs up to five func rounds (25acf80).
-- Record: `runs/signoff.csv` still holds run 14 B's figures. It needs `signoff run --record` on a full run of the final commit.
-- The project's own checks on run 20: scan_sim, xprop_sim, hold_share, scan_chains, pin_table and port_timing pass. clock_offset fails on the same register (+0.513 ns by its own mean). ir_bist fails: VSS reads 3.02%, worst on the logic strip's west edge. The grid now has straps at that edge (050bd04); rebuilt on run 20's layout it read 2.09% (run 25, runs/25_grid_west_end.rst). Utilization fails: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL freeze (design review D19).
-
-Run 24 (runs/24_eco_port_leaves.rst) is run 20's finishing layout through the ECO of b26a010, with the port-leaf swaps and the sizing ahead of `repair_design`. When this was written its sign-off run had read slack 84 of 84 and electrical clean (that group failed only on its pending row, removed since); its clocks, DRC and LVS items and verdict were not yet read. Its `make checks` passed clock_offset (+0.395 ns at slow). The grid change of 050bd04 needs a rebuild from the power grid stage, and run 26, `make signoff` of 2fdf29f from an empty build folder, was at its detailed route when this was written; it does not have ebafb0c's ECO change (drivers sized on the extraction kept from `repair_design`).
+- Run 26 (runs/26_clean_rebuild.rst) is the clean run of main: `make signoff` from an empty build folder. It has passed synthesis, placement, the tree, repair, the global route (0 overflow), detailed routing and finishing (0 violations). At this writing its ECO was in the func rounds, so its sign-off verdict and `make checks` are not yet read. Its result will be the closure run's figures, and the run that `signoff run --record` is taken from.
+- Run 24 (runs/24_eco_port_leaves.rst) is the latest layout with a complete sign-off reading: run 20's finishing layout through the ECO of b26a010. Its sign-off ran in two parts. The groups read passed, apart from the pending rows they made stale: slack 84 of 84, electrical with no pin over a limit, and clocks with port skew 0.442 ns against 0.5. DRC, LVS, gatesim (24 of 24), mutants and IR on the workload also passed. Record stays open. Goals was judged by neither part, and lock, frozen, rebuilt, levels and faults were in neither. The pending rows for slack, electrical and clocks are now removed.
+- Open items in `signoff/pending`:
+  - ir_bist: VSS 3.02% on run 20's and run 24's grid (c1511cd). The west-end straps of main (050bd04) read 2.09% when rebuilt on that layout (run 25). A grid with a strap at every rail end (branch grid-rail-ends, b08a439) read 2.002% (run 27, runs/27_grid_rail_ends.rst). It stays on its branch: any grid change needs the back end rebuilt from the grid stage, and it does not meet the limit.
+  - utilization: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL freeze (design review D19).
+  - record: `runs/signoff.csv` still holds run 14 B's figures.
+- `make checks` on run 24's layout: scan_sim, xprop_sim, hold_share, scan_chains, pin_table, port_timing and clock_offset pass (+0.395 ns at slow). ir_bist and utilization fail.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -42,10 +43,10 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Global route | no overflow | 0 overflow; after repair on the routes setup -0.009 ns (u_extremum.asymmetry[27]), hold -0.211 ns, left to the ECO's hold rounds (run 19: -0.182 and +0.022 ns) | run 20 |
 | Detailed routing | no violations | 0 after 14 iterations; finishing stage clean after 3 rounds | run 20 |
 | Hold buffers | under 10% of cell area | 0.6% after the tree stage, 0.8% after the global route's repair; hold share 2.16% on the final layout (hold and other delay cells) | run 20, `make checks` |
-| Static IR on BIST activity | 2% per rail | VDD 1.77%, VSS 3.02% (miss) on run 20's final layout; with 050bd04's grid rebuilt on that layout VSS 2.09% (miss), VDD 1.77% | run 20 `make checks`; run 25 |
-| Routed setup and hold, every mode, slow, typical and fast | met | setup +0.016 ns, hold +0.006 ns at sign-off | run 20 |
-| Port register skew, clk | within 0.5 ns of the mean at every corner | 0.561 ns at slow (miss); +0.442 ns on the ECO's extraction after 7a58e52's swaps on run 20's finishing layout | run 20 sign-off; run 23 |
-| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | SIGNOFF FAIL on run 20's final layout: 25 checks pass, DRC and LVS among them; slack fails only on its stale pending row; clocks, electrical (one pin at 300.3 fF) and record open | run 20 at 4bc2e88 (ECO of b34e98f) |
+| Static IR on BIST activity | 2% per rail | VDD 1.77%, VSS 3.02% (miss) on run 20's and run 24's grid; rebuilt on run 20's layout, 050bd04's grid VSS 2.09% (miss) and branch grid-rail-ends VSS 2.002% (miss), VDD 1.842% | run 20 `make checks`; runs 25 and 27 |
+| Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 at sign-off (ECO estimate setup +0.020 ns, hold +0.020 ns) | run 24 |
+| Port register skew, clk | within 0.5 ns of the mean at every corner | 0.442 ns at sign-off on run 24's final layout (run 20: 0.561 ns, a miss) | run 24 sign-off (ECO of b26a010) |
+| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | run 24, read in two parts: every group read passes but for stale pending rows (clocks, electrical, since removed); record open; goals, lock, frozen, rebuilt, levels and faults not read on it; DRC and LVS clean | run 24 (stages of 4bc2e88, ECO of b26a010) |
 | Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built on run 20's final layout; `make port_timing` passes in every mode and corner (within 0.050 ns of the layout) and `make pin_table` passes; not a released layout | run 20, `make checks` |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
@@ -63,8 +64,9 @@ command, which CI runs through `.ci/run`, is:
 `bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at 6dd2f97, beside run
 24's ECO and run 20's sign-off run: design, bench (17 of 17 items; 89 s of simulation under that
 load, against the 40 s target), coverage and mutants, 16 model tests with 3 listed misses, the
-floorplan check and the early constraint checks. The commits after it change only documents and
-run records.
+floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s. The commits
+since then change documents, run records, `signoff/pending`, and `scripts/ir_bist.tcl`, which CI
+does not run. The ECO's change (ebafb0c) is not run by CI either.
 
 | Target | What it does |
 |---|---|
