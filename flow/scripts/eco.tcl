@@ -207,14 +207,25 @@ if {$mode eq "func" && ($slew_violations > 0 || $cap_violations > 0)} {
             lappend sized_first $inst
         }
     }
-    foreach inst $sized_first {
-        $inst setDoNotTouch 1
-    }
+    # Their masters are put back after repair_design rather than held with dont_touch: in run 26's first func round
+    # repair_design stopped on RSZ-3006 when it came to buffer ring_req_wdata[158] ahead of its loads, one of which,
+    # place22614/A, was such a driver held with dont_touch (ODB-1211).
+    set sized_masters [lmap inst $sized_first {list [$inst getName] [[$inst getMaster] getName]}]
     repair_design -cap_margin $repair_cap_margin -slew_margin $repair_slew_margin
-    foreach inst $sized_first {
-        $inst setDoNotTouch 0
+    set restored 0
+    foreach entry $sized_masters {
+        lassign $entry name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "sift_fe: $name, sized on the extraction, was removed by repair_design"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            replace_cell $name [lindex [get_lib_cells */$master] 0]
+            incr restored
+        }
     }
-    puts "sift_fe: [llength $sized_first] drivers sized on the extraction were kept from repair_design"
+    puts "sift_fe: [llength $sized_first] drivers sized on the extraction were kept from repair_design ($restored resized by it and put back)"
     size_overloaded_drivers
     puts "sift_fe: repaired $mode mode: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
 }
