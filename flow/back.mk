@@ -88,9 +88,11 @@ $(BACK_FINAL)/sift_fe.png: $(BACK_FINAL)/sift_fe.odb flow-force
 back: gds views picture
 
 # Everything from synthesis, then the sign-off run and the project's own checks side by side
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run, after a change that moves its figures.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: back
 	$(MAKE) -k -j 2 signoff-run checks
 
 signoff-run:
-	signoff run signoff/sift_fe.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/sift_fe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
