@@ -7,8 +7,9 @@ records on an AXI4-Stream output and is configured over APB3. This guide tells y
 needs from the chip around it and what the hand-off views contain. The ports and registers are
 described in *SIFT front end interface*, the scan and BIST procedures in *Test description*.
 
-Figures marked *run 14 B* were measured on the final layout of run 14 B and will be refreshed from
-the next final layout. Every other figure is a requirement of *SIFT front end specification*.
+Figures marked *run 26* were measured on the final layout of run 26 (``make signoff`` of commit
+5d919fb, run record *Clean rebuild of main from an empty build folder*). Every other figure is a
+requirement of *SIFT front end specification*.
 
 Outline and orientation
 -----------------------
@@ -45,7 +46,7 @@ Pins
      - Layer
      - Pins
      - Order
-     - Pitch (run 14 B)
+     - Pitch (run 26)
    * - West
      - Metal3
      - 184
@@ -73,7 +74,7 @@ centres are the same on both edges.
    :header-rows: 1
 
    * - Rail
-     - Pin centres, x (um, run 14 B)
+     - Pin centres, x (um, run 26)
      - Pin centres, y (um)
    * - VDD
      - 355.16, 1055.16, 1755.16
@@ -103,19 +104,19 @@ crossing inside the block is synchronized, so the chip needs no timing relation 
    * - Clock
      - func and bist
      - shift and capture
-     - Pin capacitance, slow (run 14 B)
+     - Pin capacitance, slow (run 26)
    * - clk
      - 9.26 ns (108 MHz)
      - 40 ns
-     - 0.342 pF
+     - 0.500 pF
    * - pclk
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.113 pF
+     - 0.053 pF
    * - tck
      - 50 ns (20 MHz)
      - 40 ns
-     - 0.153 pF
+     - 0.050 pF
 
 Each clock's source must provide:
 
@@ -139,22 +140,22 @@ hold as their clock tree paths.
      - Mean, fast
      - Range, fast
    * - clk
-     - 4.03 ns
-     - 1.54 to 4.43 ns
-     - 1.84 ns
-     - 0.70 to 2.08 ns
+     - 3.54 ns
+     - 1.59 to 4.19 ns
+     - 1.62 ns
+     - 0.77 to 1.99 ns
    * - pclk
-     - 4.15 ns
-     - 4.14 to 4.32 ns
-     - 1.79 ns
-     - 1.78 to 1.83 ns
+     - 3.42 ns
+     - 3.29 to 3.61 ns
+     - 1.43 ns
+     - 1.36 to 1.50 ns
    * - tck
-     - 4.00 ns
-     - 3.75 to 4.49 ns
-     - 1.75 ns
-     - 1.64 to 1.96 ns
+     - 4.07 ns
+     - 3.97 to 4.40 ns
+     - 1.79 ns
+     - 1.75 to 1.91 ns
 
-These are run 14 B figures from the views, the mean written into each hand-off SDC and the range
+These are run 26 figures from the views, the same in all four modes, the mean written into each hand-off SDC and the range
 taken from the Liberty views' clock tree paths. The clk range is wide because the SRAM macros'
 clock pins take the clock ahead of the register leaves by design, at least 1.0 ns at the slow
 corner and 0.5 ns at the fast corner, which gives the macros' read path more time and covers their
@@ -315,9 +316,10 @@ input arcs lack. The 0.05 ns covers the view's table interpolation and the port 
 view lumps into a pin capacitance. Ports held by case analysis and the two bounded resets are left
 out.
 
-On run 14 B's final layout every mode passed at both corners, with 408 port checks each. The
-figures are the view's slack less the layout's with derates, over all compared ports, and they
-were the same in all four modes.
+On run 26's final layout (``make checks`` in its ``make signoff``) every mode passed at both
+corners, with 408 port checks each. The figures are the view's slack less the layout's with
+derates, over all compared ports. They were the same in all four modes, apart from shift's output
+hold at slow (-0.002 to +0.002 ns).
 
 .. list-table::
    :header-rows: 1
@@ -329,24 +331,25 @@ were the same in all four modes.
      - Output hold
      - Share of the derates on the layout, inputs
    * - slow
-     - +0.262 to +0.502 ns
-     - +0.226 to +0.348 ns
-     - 0 to +0.001 ns
-     - -0.001 to 0 ns
-     - up to 0.670 ns (setup) and 0.582 ns (hold)
+     - +0.235 to +0.455 ns
+     - +0.172 to +0.318 ns
+     - -0.002 to +0.003 ns
+     - -0.002 to +0.001 ns
+     - up to 0.614 ns (setup) and 0.510 ns (hold)
    * - fast
-     - +0.105 to +0.201 ns
-     - +0.095 to +0.154 ns
+     - +0.085 to +0.178 ns
+     - +0.085 to +0.131 ns
      - 0 to +0.001 ns
      - -0.001 to 0 ns
-     - up to 0.279 ns (setup) and 0.249 ns (hold)
+     - up to 0.253 ns (setup) and 0.217 ns (hold)
 
-The outputs agree to 1 ps. The inputs read better on the view by most of the derates' share,
+The outputs agree to 3 ps. The inputs read better on the view by most of the derates' share,
 because its setup and hold arcs carry no on-chip variation. Keep that margin on paths into the
-block (0.50 ns of setup and 0.35 ns of hold at slow, 0.20 ns and 0.15 ns at fast), or time them
+block (0.46 ns of setup and 0.32 ns of hold at slow, 0.18 ns and 0.13 ns at fast), or time them
 flat. A view of the wrong corner fails the check. With the fast func view against the slow layout
-(``make port_timing-bad``), apb_pready read 11.781 ns of setup slack on the view against 8.591 ns
-on the layout, and -1.941 ns of hold slack against 0.892 ns.
+(``make port_timing-bad``, run on run 14 B's final layout and not repeated on run 26's),
+apb_pready read 11.781 ns of setup slack on the view against 8.591 ns on the layout, and -1.941 ns
+of hold slack against 0.892 ns.
 
 What was not checked
 --------------------
@@ -369,7 +372,7 @@ west to east. Centres are in um from the block's origin.
 
 .. Pin table begin
 
-This table is generated by ``scripts/pin_table.py`` from the DEF of run 14 B's final layout.
+This table is generated by ``scripts/pin_table.py`` from the DEF of run 26's final layout.
 
 ==============  =========  =====  ======  ===============  =====
 Pin             Direction  Edge   Layer   Centre (um)      Order

@@ -1,5 +1,5 @@
-Clean rebuild of main from an empty build folder (in progress)
-==============================================================
+Clean rebuild of main from an empty build folder
+================================================
 
 Run 26 is ``make signoff`` in a clone of its own with an empty build folder, the candidate for the
 clean run that issue 10 asks for. It was started at 2fdf29f (08:43, nice 19, beside run 24). It
@@ -35,6 +35,63 @@ TopMetal1 share (20.5% and 19.8% against 20.3% and 19.6%), one clock guide track
 cells after its repair. Run 20 was built at 4bc2e88; between the two commits the flow's inputs
 changed, ahead of the ECO, only in the grid (050bd04).
 
-State at landing: the ECO stage was running. Its later rounds, the finishing views, ``make
-checks`` and the sign-off verdict are not yet read. They are in the clone's log
-(``run26b.log`` beside the clone) and its build folder.
+The first ECO attempt stopped in its first func round: repair_design came to buffer
+ring_req_wdata[158] ahead of its loads, one load (place22614/A) was a driver that the round had
+sized on the extraction and held with dont_touch, and OpenROAD stopped on ``[ERROR RSZ-3006]
+Failed to insert buffer before loads`` (ODB-1211). 5d919fb puts those drivers' masters back after
+repair_design instead of holding them (in every round of this run repair_design resized none of
+them, so none was put back). The clone was pulled to 5d919fb and ``make signoff`` run again; the
+stamps kept every stage up to the finishing stage, and the ECO ran from its start (8,392 s).
+
+ECO rounds, from the run's log (setup at slow and hold at fast on each round's extraction):
+
+.. code-block:: text
+
+   capture   setup +3.753 ns, hold -0.117 ns; 132 slew and 126 capacitance misses (left to func);
+             clk port registers -0.294 to +0.601 ns, 5 swapped, +0.445 ns estimated;
+             183 nets rerouted (the swaps and the hold cells), 0 routing violations
+   shift     setup +3.756 ns, hold -0.059 ns; 0 nets rerouted, 0 routing violations
+   func 1    setup -0.828 ns (TNS -12.21 ns), hold +0.030 ns; 134 slew, 126 capacitance misses;
+             128 drivers sized on the extraction, repair_design 145 buffers; 468 nets rerouted
+   func 2    setup -0.100 ns, hold -0.022 ns; 20 slew, 22 capacitance misses; 92 nets rerouted
+   func 3    setup +0.010 ns, hold +0.029 ns; 5 slew, 3 capacitance misses; 10 nets rerouted
+   func 4    setup +0.010 ns, hold +0.029 ns; 0 slew, 2 capacitance misses; 12 nets rerouted
+   func 5    setup +0.010 ns, hold +0.029 ns; 0 misses: needs no repair, the layout is written
+   final     cell area 1,455,176 um2 (62.7%), hold cells 14,305 um2 (1.0%);
+             clk port registers -0.273 to +0.454 ns at slow, -0.124 to +0.223 ns at fast
+
+The 183 rerouted nets of the capture round, against 0 in the earlier ECO runs' first rounds, are
+those of the five port registers swapped onto nearer leaves and of the round's hold cells; the
+count was not broken down further.
+
+Then GDS, the hand-off views (LEF, netlists, SPEF, eight Liberty views and SDCs) and the picture.
+The sign-off run of ``make signoff`` was stopped as it started, and ``make signoff
+SIGNOFF_FLAGS=--record`` (b2e8fb0) run in its place, so that one run both judges the layout and
+renews ``runs/signoff.csv``; the stamps kept every stage. ``make checks`` ran beside it.
+
+.. image:: 26_final.png
+   :width: 300
+
+``make checks`` (``build/checks``):
+
+.. code-block:: text
+
+   scan_sim: PASS 51281 bits compared, 16 chains flushed, 14 of 14 macros observed through their read-data registers
+   xprop_sim: PASS 76403 control output samples, none unknown
+   hold_share: PASS hold share 2.17% (limit 10%)
+   scan_chains: PASS lengths 762 to 763 (0.13%), 3 lockup latches, each where the clock changes, no chain ends on a synchronizer's first stage
+   utilization: MISS starting utilization 51.49% is outside 53 +/- 1%
+   clock_offset: PASS slow corner: macro clock offset at least 1.707 ns (1.0 required), port register skew within bounds
+   clock_offset: slow corner, clk: 302 port registers, worst +0.404 ns from the mean, bound 0.500 ns
+   clock_offset: PASS fast corner: macro clock offset at least 0.749 ns (0.5 required), port register skew within bounds
+   ir_bist: VDD worst drop 21.200 mV, 1.767% of 1.20 V, limit 2%, worst cell FILLER_497_2448 at (1186, 1890) um
+   ir_bist: VSS worst drop 25.100 mV, 2.092% of 1.20 V, limit 2%, worst cell FILLER_628_2597 at (1257, 2385) um
+   ir_bist: MISS VSS drops 2.092% under BIST activity, the limit is 2%
+   pin_table: PASS 228 signal pins in order
+   port_timing: PASS in each of func, bist, shift and capture at slow and fast: 408 port checks within 0.050 ns of the layout
+
+The worst VSS cell is at the column channel's east rows end (x about 1257 um), where run 27 found
+the VSS rails running 29 um past their last strap; the grid of branch grid-rail-ends puts a strap
+there, and was not built into this run.
+
+SIGNOFF_SECTION
