@@ -347,9 +347,8 @@ The outputs agree to 3 ps. The inputs read better on the view by most of the der
 because its setup and hold arcs carry no on-chip variation. Keep that margin on paths into the
 block (0.46 ns of setup and 0.32 ns of hold at slow, 0.18 ns and 0.13 ns at fast), or time them
 flat. A view of the wrong corner fails the check. With the fast func view against the slow layout
-(``make port_timing-bad``, run on run 14 B's final layout and not repeated on run 26's),
-apb_pready read 11.781 ns of setup slack on the view against 8.591 ns on the layout, and -1.941 ns
-of hold slack against 0.892 ns.
+(``make port_timing-bad`` on run 26's final layout), apb_pready read 11.337 ns of setup slack on
+the view against 8.435 ns on the layout, and apb_penable 2.111 ns of hold slack against 0.527 ns.
 
 What was not checked
 --------------------
@@ -363,6 +362,11 @@ What was not checked
 * Antenna rules on nets that cross the block's edge. The abstract has no antenna figures, so
   ``check_antennas`` on the chip can pass nets that break the rule in the merged GDS.
 * The GDS against the abstract, beyond the pin and obstruction checks above.
+* The insertion delays of the Clocks section against the sign-off command's own figure. Sign-off of
+  run 26 puts the mean clk arrival at its 300 port registers at 4.07 ns at slow (1.75 ns at fast),
+  where the hand-off SDC writes 3.54 ns (1.62 ns). ``make port_timing`` shows that each view with
+  its SDC gives the layout's port slacks within 0.05 ns, but how the views step forms its mean was
+  not traced against the register set that sign-off averages.
 
 Pin table
 ---------

@@ -94,4 +94,48 @@ The worst VSS cell is at the column channel's east rows end (x about 1257 um), w
 the VSS rails running 29 um past their last strap; the grid of branch grid-rail-ends puts a strap
 there, and was not built into this run.
 
-SIGNOFF_SECTION
+Sign-off run (``make signoff SIGNOFF_FLAGS=--record`` at b2e8fb0, ``build/signoff/full``,
+5,086 s for its longest group, DRC), the verdict lines as printed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14     PASS  placement     3 of 3     PASS  electrical   37 of 37
+   PASS  size          2 of 2      PASS  bench        17 of 17    PASS  corners      18 of 18
+   PASS  structure     7 of 7      PASS  grid          7 of 7     PASS  slack        84 of 84
+   PASS  equiv         6 of 6      PASS  macros        7 of 7     PASS  antenna       1 of 1
+   PASS  crossings    13 of 13     PASS  parasitics    3 of 3     PASS  coverage      3 of 3
+   PASS  power         5 of 5      PASS  exceptions    3 of 3     PASS  constrained  33 of 33
+   PASS  clocks       44 of 44     PASS  sdc          44 of 44    PASS  lvs          10 of 10
+   PASS  gatesim      24 of 24     PASS  ir            2 of 2     PASS  routing       6 of 6
+   PASS  rtl           7 of 7      PASS  mutants       2 of 2     PASS  drc           3 of 3
+   PASS  goals         3 of 3
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row sift_fe:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1.3818e+06 bench_sensor_frame_cycles=1.5539e+06 bench_bist_cycles=10443
+            synth_cells=67368 die_area_um2=6.4781e+06 core_area_um2=6.3686e+06 cell_area_um2=1.4552e+06
+            wire_length_um=5.8282e+06 power_mw=102.68 period_ns=9.26 setup_slack_ns=0.010488
+            hold_slack_ns=0.01745 timed_endpoints=1.5181e+05 exceptions=26 excepted_endpoints=50310
+            max_delays_ns=9.26 multicycles=3
+   SIGNOFF FAIL sift_fe (not signed off): 28 passed; failed: record; not applicable: lock, frozen,
+            rebuilt, levels, faults
+
+The only failure is the pending row ``sift_fe:record``, under which nothing failed once the run
+had written its figures. The row is removed and ``runs/signoff.csv`` committed from this run. No
+sign-off run has yet compared a layout with these recorded figures: the record item of the next
+full run is the first to do so. The lock was not compared, because the clone has no locked limits
+beside it; ``signoff lock`` and CI's runs compare it. Faults is not applicable because the
+configuration lists no project fault. Mutants: 28 of 30, 18 of 20 in control logic, the same
+survivors as before (notes of the mutants group). DRC: the kit's SRAM macros are black boxes, and
+density was not checked (notes of the drc group).
+
+Against the issue's done-when, run 26 meets the sign-off command's checks in every mode at slow and
+fast (slack, electrical, DRC, LVS, antennas, IR on the workload, gatesim), and the project's checks
+scan_sim, xprop_sim, scan_chains, hold_share and clock_offset. It misses ir_bist (VSS 2.092%) and
+utilization (51.49%), which stay in ``signoff/pending`` with their causes, so the design is not
+signed off.

@@ -84,4 +84,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 25_grid_west_end,050bd04,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with the west-end straps; ir_bist VSS 3.02% to 2.09% and VDD 1.77%; probe only
 24_eco_port_leaves,b26a010,2026-12-23,eco,0.020,0.00,0.020,,0,1455209,62.7,five func rounds on run 20's finishing layout; clk port registers +0.441 ns on the ECO's extraction; sign-off in two parts (lock frozen rebuilt levels faults in neither): the groups read pass but for stale pending rows (clocks: port skew 0.442 ns; electrical) and record (open); goals not judged by either part; DRC and LVS clean
 27_grid_rail_ends,b08a439,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with a strap at every rail end (branch grid-rail-ends); ir_bist VSS 2.09% to 2.002% and VDD 1.77% to 1.842%; pdngen dropped straps 2 um from the other net's; probe only
-26_clean_rebuild,2fdf29f,2026-12-23,eco,-0.009,-0.01,-0.211,0,0,1445632,62.3,make signoff from an empty build folder (main pulled to 7dfd9cc in its clone for the ECO on); stages to the global route match run 20's; detailed route and finishing clean; ECO running at landing; figures are the global route's repair
+26_clean_rebuild,5d919fb,2026-12-23,signoff,0.010,0.00,0.017,0,0,1455176,62.7,make signoff from an empty build folder (stages of 2fdf29f/80861ac content; ECO of 5d919fb after RSZ-3006 stopped the first attempt); sign-off (--record at b2e8fb0): 28 groups pass and record failed only on its stale pending row; WNS and hold are sign-off setup_slack_ns and hold_slack_ns; make checks: ir_bist VSS 2.092% and utilization 51.49% miss

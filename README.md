@@ -7,17 +7,32 @@ AXI4-Stream port. Four octaves share one datapath by time division, with fourtee
 and no frame store. An APB3 port holds the configuration and status, and an IEEE 1149.1 TAP starts
 the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz core clock.
 
-<img src="runs/20_final.png" width="240" alt="sift_fe final layout, run 20">
+<img src="runs/26_final.png" width="240" alt="sift_fe final layout, run 26">
 
-**Status: not signed off.** The figures below come from main up to 80861ac; the RTL and the flow's stages ahead of the ECO are those of 2fdf29f. Issues 10 (closure) and 11 (hand-off views, documents and release 1.0) are both open.
+**Status: not signed off.** Two of the project's own checks miss their targets (static IR under
+BIST and starting utilization, below), so the design is not signed off. The sign-off command's
+run on run 26 printed SIGNOFF FAIL on one item only, the stale pending row for its record, which
+is now removed (below). The figures below come from run 26 unless a row names
+another run: `make signoff` of 5d919fb from an empty build folder (its sign-off run and
+`runs/signoff.csv` from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with the same stages).
+Issue 10 (closure) and issue 11 (hand-off views, documents and release 1.0) stay open on the two
+misses. Release 1.0 has not been made: `signoff run --release` admits nothing open.
 
-- Run 26 (runs/26_clean_rebuild.rst) is the clean run of main: `make signoff` from an empty build folder. It has passed synthesis, placement, the tree, repair, the global route (0 overflow), detailed routing and finishing (0 violations). At this writing its ECO was in the func rounds, so its sign-off verdict and `make checks` are not yet read. Its result will be the closure run's figures, and the run that `signoff run --record` is taken from.
-- Run 24 (runs/24_eco_port_leaves.rst) is the latest layout with a complete sign-off reading: run 20's finishing layout through the ECO of b26a010. Its sign-off ran in two parts. The groups read passed, apart from the pending rows they made stale: slack 84 of 84, electrical with no pin over a limit, and clocks with port skew 0.442 ns against 0.5. DRC, LVS, gatesim (24 of 24), mutants and IR on the workload also passed. Record stays open. Goals was judged by neither part, and lock, frozen, rebuilt, levels and faults were in neither. The pending rows for slack, electrical and clocks are now removed.
-- Open items in `signoff/pending`:
-  - ir_bist: VSS 3.02% on run 20's and run 24's grid (c1511cd). The west-end straps of main (050bd04) read 2.09% when rebuilt on that layout (run 25). A grid with a strap at every rail end (branch grid-rail-ends, b08a439) read 2.002% (run 27, runs/27_grid_rail_ends.rst). It stays on its branch: any grid change needs the back end rebuilt from the grid stage, and it does not meet the limit.
-  - utilization: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL freeze (design review D19).
-  - record: `runs/signoff.csv` still holds run 14 B's figures.
-- `make checks` on run 24's layout: scan_sim, xprop_sim, hold_share, scan_chains, pin_table, port_timing and clock_offset pass (+0.395 ns at slow). ir_bist and utilization fail.
+- Run 26 (runs/26_clean_rebuild.rst): every stage from synthesis to GDS, the ECO included, built in
+  one `make signoff` from an empty build folder. The first ECO attempt stopped on RSZ-3006 and was
+  fixed in the ECO script (5d919fb); the content stamps kept the stages ahead of it. Its sign-off run passed 28 groups (slack 84 of 84, electrical 37 of 37, clocks with clk port skew 0.454 ns against 0.5, DRC, LVS, antenna, IR on the workload, gatesim 24 of 24, mutants 28 of 30) and failed only on the pending row sift_fe:record, under which nothing failed once the run had written runs/signoff.csv; the row is removed and the file committed from that run. Lock, frozen, rebuilt, levels and faults were not applicable in the clone (no locked limits beside it; nothing listed).
+- `make checks` on run 26: scan_sim, xprop_sim, hold_share (2.17%), scan_chains, clock_offset (clk
+  port registers within 0.404 ns of the mean), pin_table and port_timing (every mode at slow and
+  fast) pass. ir_bist and utilization miss.
+- Open items in `signoff/pending`, each the project's own row:
+  - ir_bist: VSS 2.092% (25.1 mV) under BIST activity on run 26's layout, against 2%; VDD 1.767%.
+    The worst VSS cells sit at the column channel's east rows end, where the VSS rails run 29 um
+    past their last strap. The grids built and measured so far: four variants on run 14 B's layout
+    (VSS 4.20% to 2.20%), c1511cd's (3.02%) and 050bd04's (2.092% in this run); a fourth with a strap at every rail end (branch
+    grid-rail-ends, b08a439) read 2.002% on run 20's layout (run 27) and needs a rebuild from the
+    grid stage.
+  - utilization: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL
+    freeze (design review D19).
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -27,27 +42,27 @@ Figures come from the run named in each row; the run records are in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,791 cycles (one cycle more than before D15) | a4e1d88, bench `workload` of `make function` |
+| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,791 cycles (bench_frame_cycles 1.3818e+06 in run 26's sign-off) | a4e1d88, bench `workload` of `make function`; run 26 |
 | Sensor-paced frame | under 1,800,000 cycles | 1,553,863 cycles | a4e1d88, bench `sensor` |
 | BIST, start to done | under 12,000 cycles | 10,443 cycles (one poll is 27 cycles) | a4e1d88, bench `bist` |
 | Bench runs | all pass, under 40 s together | 12 of 12 pass; 104.6 s of simulation beside run 19 and the CI rehearsal's own jobs (miss under that load; 36.0 s on a quiet machine at 0e1c4db) | a4e1d88, `make function` in the CI rehearsal |
 | Coverage | 90% of lines and branches | 99.43% lines, 98.60% branches | a4e1d88, `make function` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%); the four survivors change no output, as the verification document traces | a4e1d88, `make function` |
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | a4e1d88, `make model-test` |
-| Cells | about 33,000 (estimate), at most 66,000 synthesized | 56,311 without buffers and ties at synthesis, 12,201 flops | run 20 at 4bc2e88 |
-| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); starting utilization 51.49% (miss: outside 53 +/- 1%, design review D19); 55.7% of the rows beside the macros after placement | run 20, `make checks` |
-| Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.266 ns (run 18: -0.336 ns, on the horizontal filter) | run 20 |
-| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches at the scan stage | run 20 |
-| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.708 ns slow, 0.693 ns fast at the tree stage, no delay cell | run 20 |
-| Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | run 20 |
-| Global route | no overflow | 0 overflow; after repair on the routes setup -0.009 ns (u_extremum.asymmetry[27]), hold -0.211 ns, left to the ECO's hold rounds (run 19: -0.182 and +0.022 ns) | run 20 |
-| Detailed routing | no violations | 0 after 14 iterations; finishing stage clean after 3 rounds | run 20 |
-| Hold buffers | under 10% of cell area | 0.6% after the tree stage, 0.8% after the global route's repair; hold share 2.16% on the final layout (hold and other delay cells) | run 20, `make checks` |
-| Static IR on BIST activity | 2% per rail | VDD 1.77%, VSS 3.02% (miss) on run 20's and run 24's grid; rebuilt on run 20's layout, 050bd04's grid VSS 2.09% (miss) and branch grid-rail-ends VSS 2.002% (miss), VDD 1.842% | run 20 `make checks`; runs 25 and 27 |
-| Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 at sign-off (ECO estimate setup +0.020 ns, hold +0.020 ns) | run 24 |
-| Port register skew, clk | within 0.5 ns of the mean at every corner | 0.442 ns at sign-off on run 24's final layout (run 20: 0.561 ns, a miss) | run 24 sign-off (ECO of b26a010) |
-| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | run 24, read in two parts: every group read passes but for stale pending rows (clocks, electrical, since removed); record open; goals, lock, frozen, rebuilt, levels and faults not read on it; DRC and LVS clean | run 24 (stages of 4bc2e88, ECO of b26a010) |
-| Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built on run 20's final layout; `make port_timing` passes in every mode and corner (within 0.050 ns of the layout) and `make pin_table` passes; not a released layout | run 20, `make checks` |
+| Cells | about 33,000 (estimate), at most 66,000 synthesized | 67,368 at synthesis; 56,311 without buffers and ties, which sign-off's size check counts against 66,000; 12,201 flops | run 26 at 5d919fb (run 20 the same) |
+| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); starting utilization 51.49% (miss: outside 53 +/- 1%, design review D19); 55.7% of the rows beside the macros after placement | run 26, `make checks` |
+| Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.266 ns (run 18: -0.336 ns, on the horizontal filter) | run 26 (run 20 the same) |
+| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches; scan_sim and scan_chains pass on the final netlist | run 26, `make checks` |
+| Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.707 ns slow, 0.749 ns fast on the final layout (`clock_offset`); 1.708 and 0.693 ns at the tree stage, no delay cell | run 26 |
+| Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | run 26 |
+| Global route | no overflow | 0 overflow; after repair on the routes setup -0.009 ns, hold -0.211 ns, left to the ECO's hold rounds | run 26 |
+| Detailed routing | no violations | 0 violations (5,660 s); finishing stage clean after 3 rounds; 0 after every ECO round | run 26 |
+| Hold buffers | under 10% of cell area | 1.0% hold cells after the ECO; hold share 2.17% on the final layout (hold and other delay cells) | run 26, `make checks` |
+| Static IR on BIST activity | 2% per rail | VDD 1.767%, VSS 2.092% (miss) on run 26's layout with 050bd04's grid; branch grid-rail-ends read VSS 2.002% (miss), VDD 1.842% on run 20's layout | run 26 `make checks`; run 27 |
+| Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 at sign-off; setup_slack_ns +0.010, hold_slack_ns +0.017 (ECO estimate setup +0.010 ns, hold +0.029 ns) | run 26 |
+| Port register skew, clk | within 0.5 ns of the mean at every corner | 0.454 ns at slow, 0.305 ns typical, 0.223 ns fast at sign-off (`clock_offset`: 0.404 ns) | run 26 |
+| Every mode at both corners, DRC, LVS, power and IR on the workload | clean | 28 groups pass at sign-off, among them slack, electrical (37 of 37), clocks, corners, DRC, LVS, antenna, power (102.7 mW), IR and gatesim (24 of 24); record failed only on its stale pending row, now removed | run 26 (`make signoff SIGNOFF_FLAGS=--record` at b2e8fb0) |
+| Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built by `make signoff` on run 26's final layout; `make port_timing` passes in every mode and corner (within 0.050 ns of the layout), `make port_timing-bad` fails as it should, `make pin_table` passes | run 26 |
 
 SCALES is fixed at 5 (see *SIFT front end specification*, section Sizes), so the cell count is
 reported against the estimate rather than used to choose SCALES.
