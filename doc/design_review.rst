@@ -229,7 +229,7 @@ Implementation findings
        wrapper registers the BIST compare bundle. The drop count is precomputed per increment
        and the gradient ring's sample select is one-hot.
      - Run 15 (placed func WNS +0.171 ns at slow with ideal clocks, against -0.800 ns in run 14);
-       setup at sign-off not yet measured
+       run 26 (placed +0.266 ns; sign-off slack 84 of 84, setup_slack_ns +0.010)
    * - D7
      - The keypoint side's 119 clock gates and the SRAM read-data register's gate had become
        register enables, about 7,000 cells, after a simulation hang that was traced to writes
@@ -240,8 +240,8 @@ Implementation findings
        enable is gated (195 gates in run 15's synthesis). Gated writes use constant indices.
        Banks whose enable comes from a port or from an arbitration grant keep their enables,
        each with its reason.
-     - Bench, mutants and coverage; run 15 (cells and clock tree); power on the workload not yet
-       measured
+     - Bench, mutants and coverage; run 15 (cells and clock tree); run 26's sign-off power on the
+       workload 102.7 mW (run 14 B: 121.9 mW), with 196 gates on the final layout
    * - D8
      - After each routed repair the next extraction still put about 77 pins over their
        capacitance limit and 16 over their slew limit at slow. Limits were not the cause: flow
@@ -262,7 +262,8 @@ Implementation findings
        repair_design the round's count no longer held the pin, so it was not sized up, and no
        round followed. The ECO now sizes drivers over a limit on the extraction before
        repair_design as well (b26a010) and runs up to five rounds (25acf80); run 24 is the first
-       layout with both. Open (pending row sift_fe:electrical)
+       layout with both. Run 24's and run 26's sign-off: electrical passes, no pin over a limit
+       (run 26: 37 of 37 items, five func rounds, the last with nothing to repair). Closed
    * - D9
      - In run 14 B the capture and shift rounds of the ECO took func setup from -0.925 ns to
        -1.139 ns. The cause was the capture round's repair_design, which put a sg13g2_buf_1 with
@@ -272,8 +273,9 @@ Implementation findings
      - medium
      - Slew and capacitance are repaired in the ECO's func round only, where setup repair
        follows and sizes what it added.
-     - Run 15 (func setup -0.005 ns before and after the test-mode rounds at the tree stage); the
-       ECO's rounds not yet run
+     - Run 15 (func setup -0.005 ns before and after the test-mode rounds at the tree stage);
+       run 26's ECO: capture and shift rounds left func setup to the func rounds, which met it
+       (+0.010 ns on their extraction; sign-off slack 84 of 84)
    * - D10
      - Static IR under BIST read 4.20% on VDD and 2.42% on VSS in run 14 B, against 2%. The
        grid solver's map puts the excess on Metal1 rails: east of the logic strip's last VDD via
@@ -283,7 +285,7 @@ Implementation findings
      - medium
      - A 5 um VDD strap at the rows' east end. Straps of 12.5 um in place of 10 um gave 3.98% and
        2.20% and were not kept. VSS stays over the limit (pending row ir_bist).
-     - ``make ir_bist`` on run 14 B's layout with each grid; run 15 has no final layout yet
+     - ``make ir_bist`` on run 14 B's layout with each grid; continued in D18
    * - D11
      - Three results of run 14 were not explained: the rtl check on the finishing-stage netlist
        (96 registers without partner, kp_tlast and entry_last among them), the net named
@@ -294,7 +296,9 @@ Implementation findings
        tlast in every record and synthesis merges equal registers; the ECO's write step renames
        a net that takes a port's name. The other 95 registers and DRT-1231 were not traced. The
        ECO now puts diodes in after routing and retries routing on DRT-1231.
-     - Not yet: the rtl check needs a final layout
+     - Run 26's sign-off: the rtl check passed (7 of 7) on the final layout's netlist, with 51 of
+       40,941 compare points resting on random cycles; the 95 registers of run 14 and DRT-1231
+       were still not traced
    * - D12
      - Routed run 15e read func setup -2.909 ns on the gradient ring's smp_data before any ECO.
        The pick of one 16-bit sample out of six gradient SRAMs' read data took three hops of
@@ -372,7 +376,8 @@ Implementation findings
        nets of each port register outside 0.45 ns with a plain register of the same clock
        domain within 150 um whose leaf is at least 0.08 ns nearer the mean. Run 23, on run 20's
        finishing layout: +0.568 ns before, +0.442 ns on the next extraction, 5 swaps. Run 24 is
-       the first full ECO with it. Open (pending row sift_fe:clocks)
+       the first full ECO with it. Sign-off read 0.442 ns on run 24 and 0.454 ns on run 26 (0
+       of 300 over). Closed
    * - D18
      - On run 20's final layout ir_bist read VSS 3.02% under BIST activity, worst on the logic
        strip's west edge. The straps' pattern is set from the strip's east end, so the first VSS
@@ -386,7 +391,9 @@ Implementation findings
        pdngen without a message (run 27), so that trial measured the same grid. Run 27: a strap
        at every rail end, with a VDD strap centred on the channel's east end (branch
        grid-rail-ends, not on main), read VSS 2.002% and VDD 1.842%, the worst VSS cells a
-       vertical filter adder on 20 um of rail between two straps. Open (pending row ir_bist)
+       vertical filter adder on 20 um of rail between two straps. Run 26, built with 050bd04's
+       grid: VSS 2.092% and VDD 1.767%, the worst VSS cell at the channel's east rows end
+       (1257, 2385) um. Open (pending row ir_bist)
    * - D19
      - The starting utilization on run 20's placement is 51.49% against the specification's
        53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and
@@ -394,7 +401,7 @@ Implementation findings
        cell area out.
      - low
      - None: the outline is held to the one declared at freeze, and fixes live inside it.
-     - make checks on run 20. The floorplan check of CI counts the cells at global placement
+     - make checks on run 20 and run 26 (51.49% both). The floorplan check of CI counts the cells at global placement
        with their buffers (54.7% at 6dd2f97) and passes; the two checks measure different
        figures. Open (pending row utilization)
 
@@ -421,7 +428,7 @@ more as a changed plan, by working cases through the RTL and the model (cases T1
      - None in the tree builder: its level balancing option is obsolete in this OpenROAD
        (CTS-0132). The spread is measured at the tree stage and setup repair works on it.
      - Run 15: clk arrival 4.011 to 4.467 ns at slow (5% to 95%) after the tree, against 4.155 to
-       4.459 ns in run 14; setup at sign-off not yet measured
+       4.459 ns in run 14; run 26: setup met at sign-off (slack 84 of 84)
    * - T2
      - Where an ungated flop feeds a gated one, hold can fail by about 0.2 ns at fast: the read
        data registers in capture (896 endpoints), fail_record in func, and chain links into
@@ -429,21 +436,22 @@ more as a changed plan, by working cases through the RTL and the model (cases T1
      - medium
      - Hold repair in each mode, within the hold-cell share.
      - Run 15: hold met in every mode after the tree stage's repair with 0.8% of the area in hold
-       cells; sign-off not yet run
+       cells; run 26: hold met at sign-off in every mode and corner, hold share 2.17%
    * - T3
      - The macro clock lead and the port-register skew are measured against the mean arrival of
        all registers of a clock, which gated banks now move later.
      - medium
      - The specification states both against the mean. Sign-off times hold at the macro pins
        directly, and ``make clock_offset`` reports each port register against its bound.
-     - Not yet: sign-off hold at the macro pins and ``make clock_offset`` need a final layout
+     - Run 26: sign-off slack passes at the macro pins; ``make clock_offset`` passes (macro lead
+       1.707 ns slow, 0.749 ns fast; clk port registers within 0.404 ns of the mean)
    * - T4
      - With test_mode on every gate's scan enable, capture does not test the gates' enable
        inputs or logic that feeds only them.
      - medium
      - None: the specification holds every gate open in test mode. The test description states
        the coverage that this leaves out.
-     - Open
+     - Test description, section Clock gates in test mode. Open: the coverage is not measured
    * - T5
      - A finer blob sweep finds no octave for sigma 1.314 to 1.316 and 4.692 to 4.732, at ties
        between DoG levels, which the 2% coverage sweep passes over.
@@ -463,13 +471,14 @@ more as a changed plan, by working cases through the RTL and the model (cases T1
        about 5%.
      - low
      - The estimate is taken from sign-off's power figure.
-     - Not yet: sign-off power needs a final layout
+     - Run 26: sign-off power on the workload 102.7 mW
    * - T8
      - The output FIFO's gate enables come from kp_tready, an input with a 3.7 ns budget, through
        the pop logic.
      - low
      - None: sign-off times the path to the gate.
-     - Not yet: sign-off needs a final layout
+     - Run 26: sign-off slack passes in every mode and corner; the gate's own endpoint in its
+       reports was not read
    * - T9
      - The documents lagged the change: the level-3 variance text, the covering tests of R2 and
        S4, the workload record count and the test description's list of what test_mode does.
