@@ -139,3 +139,15 @@ fast (slack, electrical, DRC, LVS, antennas, IR on the workload, gatesim), and t
 scan_sim, xprop_sim, scan_chains, hold_share and clock_offset. It misses ir_bist (VSS 2.092%) and
 utilization (51.49%), which stay in ``signoff/pending`` with their causes, so the design is not
 signed off.
+
+Second sign-off run of the same layout at 5f69021 (``signoff run signoff/sift_fe.toml -j 8 --out
+build/signoff/verify`` in the clone, beside the CI rehearsal), with ``runs/signoff.csv`` and
+``signoff/pending`` as committed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sift_fe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other group passed as in the first run (DRC 5,141 s). The lock was not compared in the clone.
+The project's own ir_bist and utilization still miss, so the design is not signed off.

@@ -12,7 +12,9 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 **Status: not signed off.** Two of the project's own checks miss their targets (static IR under
 BIST and starting utilization, below), so the design is not signed off. The sign-off command's
 run on run 26 printed SIGNOFF FAIL on one item only, the stale pending row for its record, which
-is now removed (below). The figures below come from run 26 unless a row names
+is now removed. A second sign-off run of the same layout at 5f69021 (`signoff run --out
+build/signoff/verify`, record compared with the committed figures) printed SIGNOFF PASS: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults. The figures below come from run 26 unless a row names
 another run: `make signoff` of 5d919fb from an empty build folder (its sign-off run and
 `runs/signoff.csv` from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with the same stages).
 Issue 10 (closure) and issue 11 (hand-off views, documents and release 1.0) stay open on the two
@@ -79,7 +81,8 @@ command, which CI runs through `.ci/run`, is:
 `bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at 6dd2f97, beside run
 24's ECO and run 20's sign-off run: design, bench (17 of 17 items; 89 s of simulation under that
 load, against the 40 s target), coverage and mutants, 16 model tests with 3 listed misses, the
-floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s. The commits
+floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s, and in a rehearsal at 6564869 (clean clone, empty HOME,
+about 34 minutes beside a sign-off run; exit 0). The commits
 since then change documents, run records, `signoff/pending`, and `scripts/ir_bist.tcl`, which CI
 does not run. The ECO's change (ebafb0c) is not run by CI either.
 
