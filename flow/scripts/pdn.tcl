@@ -67,13 +67,14 @@ foreach net_name {VDD VSS} first [list [expr {$row / 2}] [expr {$row / 2 + $pitc
 puts "sift_fe: $straps Metal5 strap pieces beside the macros"
 
 # Core grid
-# TopMetal1 straps take 20% of the layer for each rail, sized for the BIST current. The rows of the logic strip end at
-# the west macros' halo, and a rail that runs on past the last strap of its net is fed from one side only: in run 10
-# the VSS rails ran 43 um past theirs and dropped 34 mV there, against about 18 mV elsewhere. So a VSS strap straddles
-# the rows' east end and the nearest VDD strap lies 25 um west of it, which leaves no rail a longer one-sided end than
-# the 20 um half gap between two straps of one net. Any offset leaves a strap of each rail over the 80 um of the column
-# channel between the halos, which the check below confirms. The offset counts from the core edge to the first VDD
-# strap's centre line.
+# The Metal1 rails reach TopMetal1 only through the via stacks under the straps, and a rail that runs on past the last
+# strap of its net is fed from one side only: in run 10 the VSS rails ran 43 um past theirs at the logic strip's east
+# end and dropped 34 mV there, and on run 20's final layout 70 um past at the core's west edge (3.02%). A uniform
+# pattern can cover only one net at a given rail end, and the 5 um straps added at the other ends were dropped by
+# pdngen, without a message, within 2 um of a strap of the other net (run 25). So each span between two rail ends takes
+# a whole number of half pitches, with a strap centred on every end. Both nets then have a strap within half a gap of
+# every end, and the pitch stays within a few percent of the nominal one.
+set core_x0 [expr {[$core xMin] / double($dbu)}]
 set west_right 0
 set east_left [$core xMax]
 foreach inst [$block getInsts] {
@@ -85,44 +86,61 @@ foreach inst [$block getInsts] {
         set east_left [expr {min($east_left, [$box xMin])}]
     }
 }
-set strip_end [$core xMax]
+
+# Find the rail ends, where a group of rows starts or ends
+set rail_ends {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] == [$core xMin]} {
-        set strip_end [expr {min($strip_end, [$box xMax])}]
+    foreach x [list [$box xMin] [$box xMax]] {
+        if {$x ni $rail_ends} {
+            lappend rail_ends $x
+        }
     }
 }
-set strip_end [expr {$strip_end / double($dbu)}]
-set offset [expr {fmod($strip_end - $topmetal1_pitch / 2 - [$core xMin] / double($dbu), $topmetal1_pitch)}]
-if {$offset < 0} {
-    set offset [expr {$offset + $topmetal1_pitch}]
+set rail_ends [lsort -integer $rail_ends]
+puts "sift_fe: rail ends at x [join [lmap x $rail_ends {format %.2f [expr {$x / double($dbu)}]}] {, }] um"
+
+# Keep the straps at the core's edges inside the core, where pdngen draws them. Its bounds check (PDN-0185) counts a
+# strap's offset to its left edge, though the strap is drawn centred on it, so the east one sits a width in.
+set inset [expr {round($topmetal1_width * $dbu / 2)}]
+set rail_ends [lreplace $rail_ends 0 0 [expr {max([lindex $rail_ends 0], [$core xMin] + $inset)}]]
+set rail_ends [lreplace $rail_ends end end [expr {min([lindex $rail_ends end], [$core xMax] - 2 * $inset)}]]
+
+# Place the straps span by span, alternating the nets
+set grid_step [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set straps {}
+set net_name VDD
+set half [expr {$topmetal1_pitch / 2}]
+foreach left [lrange $rail_ends 0 end-1] right [lrange $rail_ends 1 end] {
+    set span [expr {($right - $left) / double($dbu)}]
+    set count [expr {max(1, round($span / $half))}]
+    puts [format "sift_fe: span %.2f to %.2f um, %d straps %.2f um apart" [expr {$left / double($dbu)}] \
+        [expr {$right / double($dbu)}] $count [expr {$span / $count}]]
+    for {set step 0} {$step < $count} {incr step} {
+        set centre [expr {$grid_step * round(($left + $step * ($right - $left) / double($count)) / $grid_step)}]
+        lappend straps [list $net_name $centre]
+        set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    }
 }
-puts [format "sift_fe: the logic strip's rows end at x %.2f um, where a VSS strap is centred" $strip_end]
+lappend straps [list $net_name [lindex $rail_ends end]]
+
+# Fault for showing the strap check fail: a VSS strap 2 um from the first strap, which pdngen drops
+if {[info exists ::env(PDN_FAULT)] && $::env(PDN_FAULT) eq "near_strap"} {
+    set centre [expr {[lindex $straps 0 1] + round(($topmetal1_width / 2 + 2.0 + 2.5) * $dbu)}]
+    lappend straps [list VSS $centre 5.0]
+}
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -starts_with POWER \
-    -spacing [expr {$topmetal1_pitch / 2 - $topmetal1_width}] -offset $offset -extend_to_boundary
-# Add a narrow VDD strap between the last VDD strap and the VSS strap at the rows' east end. The VDD rails there run
-# on past their last via stack, and the grid solver takes the cells' current along them through every cell pin that
-# overlaps the rail, which read 29 mV in one 0.3 um step in run 14.
-set end_strap_centre [expr {$strip_end - $topmetal1_pitch / 4}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $end_strap_width -pitch $topmetal1_pitch -nets VDD \
-    -number_of_straps 1 -offset [expr {$end_strap_centre - [$core xMin] / double($dbu)}]
-# Carry the straps' pattern on to the rows' west end at the core edge. With the offset set from the east end, the first
-# VDD strap lies 45 um and the first VSS strap 70 um in from the west edge, and on run 20's final layout ir_bist read
-# its worst VSS drop, 36.3 mV (3.02%), at (12, 2400) um on a rail fed from the east only. A narrow VSS strap half a
-# pitch west of the first VDD strap, where the pattern puts the next one, and a narrow VDD strap midway between it and
-# the core edge leave no rail a longer one-sided end than 20 um there. With the grid rebuilt on run 20's final layout
-# with them (run 25), ir_bist read VSS 2.09% and VDD 1.77%, the worst of each in the column channel.
-set first_vdd [expr {[$core xMin] / double($dbu) + $offset}]
-set west_vss_centre [expr {$first_vdd - $topmetal1_pitch / 2}]
-set west_vdd_centre [expr {([$core xMin] / double($dbu) + $west_vss_centre) / 2}]
-foreach net_name {VSS VDD} centre [list $west_vss_centre $west_vdd_centre] {
-    if {$centre - $end_strap_width / 2 < [$core xMin] / double($dbu)} continue
-    add_pdn_stripe -grid core -layer TopMetal1 -width $end_strap_width -pitch $topmetal1_pitch -nets $net_name \
-        -number_of_straps 1 -offset [expr {$centre - [$core xMin] / double($dbu)}]
-    puts [format "sift_fe: a %s strap at the rows' west end, centred at x %.2f um" $net_name $centre]
+foreach strap $straps {
+    lassign $strap net_name centre width
+    if {$width eq ""} {
+        set width $topmetal1_width
+    }
+    add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $topmetal1_pitch -nets $net_name \
+        -number_of_straps 1 -offset [expr {$centre / double($dbu) - $core_x0}] -extend_to_boundary
 }
+
 # Each rail crossing takes four via columns on every layer, not the strap's full 10 um. A full-width stack blocks
 # Metal2 and Metal4 under 40% of the logic strip at every rail, where the detailed router left most of its
 # violations (run 11). With four columns global routing found 497,082 Metal2 resources against 344,523 (run 12).
@@ -140,6 +158,30 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
+
+# Check that pdngen kept every strap: it drops a strap that gets no via stack, and says nothing
+foreach strap $straps {
+    lassign $strap net_name centre width
+    if {$width eq ""} {
+        set width $topmetal1_width
+    }
+    set left [expr {$centre - round($width * $dbu / 2)}]
+    set right [expr {$centre + round($width * $dbu / 2)}]
+    set found 0
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"
+                && abs([$box xMin] - $left) <= $grid_step && abs([$box xMax] - $right) <= $grid_step} {
+                set found 1
+            }
+        }
+    }
+    if {!$found} {
+        error [format "sift_fe: pdngen dropped the %s strap at x %.2f to %.2f um" $net_name \
+            [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
+    }
+}
+puts "sift_fe: [llength $straps] TopMetal1 straps"
 
 # Check the straps over the column channel
 foreach net_name {VDD VSS} {
