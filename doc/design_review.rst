@@ -393,7 +393,12 @@ Implementation findings
        grid-rail-ends, not on main), read VSS 2.002% and VDD 1.842%, the worst VSS cells a
        vertical filter adder on 20 um of rail between two straps. Run 26, built with 050bd04's
        grid: VSS 2.092% and VDD 1.767%, the worst VSS cell at the channel's east rows end
-       (1257, 2385) um. Open (pending row ir_bist)
+       (1257, 2385) um. Run 28 traced most of the drop to the spread from the six taps, with
+       Metal5 carrying it east and west at about nine times TopMetal1's resistance. 23d0c67
+       (branch grid-pitch) puts the TopMetal1 straps at 40 um with one centred on every rail
+       end and the Metal5 straps in every fourth row: VSS 1.545% and VDD 1.336% at the tree
+       stage of its own build (run 29), where 050bd04's grid read 1.992% and run 26's final
+       layout 0.10% more. Open until ir_bist passes on a final layout (pending row ir_bist)
    * - D19
      - The starting utilization on run 20's placement is 51.49% against the specification's
        53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and

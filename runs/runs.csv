@@ -2,7 +2,7 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 01_first_outline,63f380d,2026-12-20,place,-3.563,-61.92,-0.76,0.222,,1315335,82.5,first outline 1950x2930 on RTL 94e54f6; overflow is the placer's estimate of overflowed tiles; ideal clocks
 02_outline_from_area,3ee76d1,2026-12-20,place,-1.229,-16.68,-0.76,0.178,,1314230,57.3,outline from 1215000 um2 planned at 53%; die 2189.76x2930; RTL working tree with 57046 cells; ideal clocks
 03_route_probe,733164a,2026-12-20,global_route,,,,22709,,1254474,54.7,probe outside the flow; overflow is the router's total after 3 extra iterations with Metal2 0.65 / Metal3 0.5 / 0.15 derating; 6759 without derating; clocks unbuffered
-04_freeze_place,334b28f,2026-12-20,place,-0.608,-5.95,-0.316,,,1318461,52.9,RTL freeze 3883835; outline 2071.20x3099.60 at 53% and 1.5:1; clean clone, 4 threads, 13 min; ideal clocks
+04_freeze_place,334b28f,2026-12-20,place,-0.608,-5.95,-0.316,,,1318461,52.9,"RTL freeze 3883835; outline 2071.20x3099.60 at 53% and 1.5:1; clean clone, 4 threads, 13 min; ideal clocks"
 05_scan_chains,fa7089f,2026-12-20,scan,,,,,,1254844,55.5,16 chains of 719-720 flops by Hilbert order per domain; 3 lockup latches; 212478 um flop to flop; outline of run 02
 06_clock_trees,fa7089f,2026-12-20,cts,-0.518,-12.29,,,,1347907,59.6,func mode before repair; clk mean 4.19 ns slow 1.98 fast; macro lead 2.04/0.77 ns minimum; 93407 um2 of clock cells; macro pin slew up to 0.80 ns (fixed by leaf buffers)
 07_repair_by_mode,fa7089f,2026-12-20,repair,0.048,0.00,0.050,,,1387281,61.4,flow then capture shift func; hold cells 29197 um2 (2.1%); capture/shift setup -1.483 on preset_n to apb_pready (constraint)
@@ -13,7 +13,7 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 09_channel_capacity_C,6e443ec,2026-12-21,global_route,-0.778,-5.43,0.051,57,,1375776,60.8,pair channels 175 um with the band; overflow after 50 passes
 10_column_channel_E0,fc291dd,2026-12-21,global_route,0.124,0.00,0.051,,,1382556,61.1,frozen RTL; pair channels 175 um; column channel 100 um; WNS and hold after repair at the placement estimate; 397 overflow after a five-pass probe; full stage stopped at the 25th extra pass
 10_column_channel_E1,ed13d33,2026-12-21,global_route,-0.199,-0.30,0.036,0,,1404930,62.1,E0 with the BIST words sent as kind and index; no overflow after six extra passes; timing after repair on the global routes; taken to detailed routing
-11_detailed_route,949d485,2026-12-21,detail_route,,,,0,64676,1404930,62.1,run 10 E1 database; no layer derated in global route; 98692 violations after the first pass, 68599 after the second and 64676 after the third; stopped
+11_detailed_route,949d485,2026-12-21,detail_route,,,,0,64676,1404930,62.1,"run 10 E1 database; no layer derated in global route; 98692 violations after the first pass, 68599 after the second and 64676 after the third; stopped"
 11_detailed_route_E3,193d17a,2026-12-21,global_route,-0.132,-0.13,-0.161,0,,1406619,62.2,run 10 E1 repaired database; Metal2 derated 0.3 and Metal3 0.15; no overflow after six extra passes; timing after repair on the global routes; on to detailed routing
 11_detailed_route_E3,193d17a,2026-12-21,detail_route,,,,0,38904,1406619,62.2,E3 global route (Metal2 0.3 and Metal3 0.15 derated); 68633 violations after the first detailed pass (23 min) and 38904 after the second (14 min); third pass not finished
 11_detailed_route_E3,193d17a,2026-12-21,detail_route,,,,0,38521,1406619,62.2,E3 third detailed pass 38521 violations in 19 min (1% fewer than the second); stopped as not converging
@@ -63,7 +63,7 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 17_closure,5780791,2026-12-22,global_route,-0.372,-0.80,-0.014,0,,1431088,61.7,after repair (before -1.120)
 17_closure,5780791,2026-12-22,detail_route,,,,,0,,,10 passes in 77 min at 14 threads beside a CI rehearsal
 17_closure,5780791,2026-12-22,finish,,,,,0,,,0 antenna violations after 3 rounds
-17_closure,5780791,2026-12-22,eco,-0.680,-10.93,0.030,,0,1434822,61.8,func round before its repair (routed extraction); after repair not read; 28 drivers sized; 0 slew and capacitance misses after sizing; 499 nets rerouted; sign-off: SIGNOFF FAIL, 24 checks PASS; crossings, clocks and record FAIL; slack and electrical OPEN
+17_closure,5780791,2026-12-22,eco,-0.680,-10.93,0.030,,0,1434822,61.8,"func round before its repair (routed extraction); after repair not read; 28 drivers sized; 0 slew and capacitance misses after sizing; 499 nets rerouted; sign-off: SIGNOFF FAIL, 24 checks PASS; crossings, clocks and record FAIL; slack and electrical OPEN"
 18_failing_items,1045481,2026-12-22,place,-0.336,,,,,,,placed func setup at slow with ideal clocks (place_setup.rpt); worst u_datapath.u_hfilter.part_q
 18_failing_items,1045481,2026-12-22,cts,0.056,0.00,0.050,,,1425233,61.4,same as run 17 at every stage
 18_failing_items,1045481,2026-12-22,global_route,-0.372,-0.80,-0.014,0,,1431088,61.7,after repair (before -1.120); 35 of 91 failing endpoints before repair on u_hfilter.part_q
@@ -79,9 +79,11 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 21_port_tree,4cba8e1,2026-12-23,cts,0.053,0.00,0.050,,,1438620,62.0,branch port-tree on run 19's scan database; clk port registers -0.168 to +0.164 ns at the tree stage; 167 delay cells
 21_port_tree,4cba8e1,2026-12-23,global_route,-0.199,-0.20,0.028,0,,1443052,62.2,after repair (before -0.580 / TNS -3.58); clk port registers -0.197 to +0.362 ns on the global routes; not merged
 22_eco_rounds,b34e98f,2026-12-23,eco,-0.295,-1.37,-0.076,,,1438337,62.0,run 18's layout after one func round (its own estimate +0.020 ns); 65 slew and 35 capacitance misses on the next extraction
-20_rebuild,4bc2e88,2026-12-23,eco,0.016,0.00,0.006,,0,1455064,62.7,three func rounds (ECO of b34e98f; rounds 2 and 3 taken on by hand after the session end); sign-off: SIGNOFF FAIL, 25 checks PASS; slack FAIL only on its stale pending row; clocks OPEN (port skew 0.561 ns); electrical OPEN (place23169/X 300.3 fF); record OPEN; DRC and LVS clean
+20_rebuild,4bc2e88,2026-12-23,eco,0.016,0.00,0.006,,0,1455064,62.7,"three func rounds (ECO of b34e98f; rounds 2 and 3 taken on by hand after the session end); sign-off: SIGNOFF FAIL, 25 checks PASS; slack FAIL only on its stale pending row; clocks OPEN (port skew 0.561 ns); electrical OPEN (place23169/X 300.3 fF); record OPEN; DRC and LVS clean"
 23_port_leaves,7a58e52,2026-12-23,eco,,,-0.063,,0,1450983,62.5,capture round with the port-leaf swaps on run 20's finishing layout at four threads; clk port registers +0.568 ns before and +0.442 ns on the next extraction at slow; 5 swaps; hold is the shift round's before repair
 25_grid_west_end,050bd04,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with the west-end straps; ir_bist VSS 3.02% to 2.09% and VDD 1.77%; probe only
 24_eco_port_leaves,b26a010,2026-12-23,eco,0.020,0.00,0.020,,0,1455209,62.7,five func rounds on run 20's finishing layout; clk port registers +0.441 ns on the ECO's extraction; sign-off in two parts (lock frozen rebuilt levels faults in neither): the groups read pass but for stale pending rows (clocks: port skew 0.442 ns; electrical) and record (open); goals not judged by either part; DRC and LVS clean
 27_grid_rail_ends,b08a439,2026-12-23,ir,,,,,,,,grid rebuilt on run 20's final layout with a strap at every rail end (branch grid-rail-ends); ir_bist VSS 2.09% to 2.002% and VDD 1.77% to 1.842%; pdngen dropped straps 2 um from the other net's; probe only
 26_clean_rebuild,5d919fb,2026-12-23,signoff,0.010,0.00,0.017,0,0,1455176,62.7,make signoff from an empty build folder (stages of 2fdf29f/80861ac content; ECO of 5d919fb after RSZ-3006 stopped the first attempt); sign-off (--record at b2e8fb0): 28 groups pass and record failed only on its stale pending row; WNS and hold are sign-off setup_slack_ns and hold_slack_ns; make checks: ir_bist VSS 2.092% and utilization 51.49% miss
+28_grid_probes,2761ced,2026-12-24,ir,,,,,,,,main rebuilt through the global route (printed lines as run 26); grids rebuilt on its tree stage and ir_bist run on each: 050bd04 VSS 1.992%; b08a439 1.87%; 40 um pitch with a strap centred on every rail end and Metal5 every fourth row 1.650%; probe only
+29_grid_pitch,23d0c67,2026-12-24,route,-0.043,-0.04,0.050,0,9,1441374,62.1,make signoff of branch grid-pitch from an empty build folder; WNS and hold after repair on the global routes; 9 detailed-route violations left to the finishing stage; ir_bist VSS 1.650% and VDD 1.425% on the detailed route; in its finishing stage at this commit

@@ -1,0 +1,137 @@
+Power grid at a 40 um pitch with denser Metal5, probed on run 28 and rebuilt in run 29
+=====================================================================================
+
+Run 27 left ``ir_bist`` at VSS 2.002% with a strap at every rail end, and put about 17 of the
+24 mV on the straps and vias between the six taps and the worst cells. Run 28 rebuilt main
+(2761ced, the grid of 050bd04) from an empty build folder through the global route, to get a
+layout on which grids can be compared. Its printed lines match run 26's (placed WNS +0.266 ns,
+global route -0.709 ns before repair, -0.009 ns and hold -0.211 ns after). Synthesis to the
+global route's repair took about 30 minutes.
+
+Method
+------
+
+Each probe reads run 28's tree-stage database (``6_cts.odb``), removes both supply nets' special
+wires and pins, runs a copy of ``flow/scripts/pdn.tcl`` with the probe's settings, and runs
+``scripts/ir_bist.tcl`` on the result (probe scripts outside the repository, not committed). The
+cells stay where run 28 placed them. On the placed database before the tree, ``ir_bist`` gave the
+cells 1,329.5 mW, because the unbuffered clock nets carry their whole load, so the tree stage is
+the first one that can judge a grid.
+
+The tree stage reads lower than a final layout, because the hold cells and the ECO's buffers
+are not yet there. The two grids that were also measured on final layouts give the offset:
+
+.. code-block:: text
+
+   grid                          tree stage, run 28    final layout
+   050bd04 (main)                VSS 1.992%            2.092% (run 26)
+   every rail end (b08a439)      VSS 1.87%             2.002% (run 20's layout, run 27)
+
+Where the drop is taken
+-----------------------
+
+From the solver's voltage file for b08a439's grid, VSS. Along the tapped strap at x 339 um, the
+cells read 1.1 mV at the south tap, 10.4 mV 300 um north of it, 15.8 mV at 1,000 um and 16.8 mV
+at mid-height. Along the south edge, they read 1.1 mV beside the tap, 9.6 mV 100 um east of it and
+13.8 mV 350 um away. Every cell of the block reads 12 mV or more but those within about 100 um of
+a tap. So most of the drop is taken spreading out from the six taps. TopMetal1 (0.021 ohm/sq)
+carries the current north and south, and Metal5 (0.103 ohm/sq, 2.5 um straps every sixth row,
+8% of the layer for each rail) carries it east and west, about nine times worse. The worst cells
+(an adder at (414, 1735) um and the channel's ends) add 4 to 7 mV on their rails to that base.
+
+Grids probed
+------------
+
+.. code-block:: text
+
+   grid on run 28's tree stage                     Metal5   TopMetal1   VDD       VSS
+   050bd04 (main)                                  8.1%     20.5%       1.692%    1.992%
+   b08a439 (strap at every rail end)               8.1%     20.8%       1.73%     1.87%
+   b08a439, 12.5 um straps                         8.1%     25.7%       1.725%    2.058% *
+   b08a439, 15 um straps                           8.1%     30.8%       1.575%    1.893% *
+   b08a439, 40 um pitch                            8.1%     25.4%       1.408%    1.767% *
+   b08a439, Metal5 every fourth row                10.2%    20.8%       1.620%    1.785%
+   b08a439, Metal5 every second row                16.2%    20.8%       1.425%    1.583%
+   23d0c67's pattern, Metal5 every sixth row       8.1%     25.4%       1.379%    1.735%
+   23d0c67 (pattern, Metal5 every fourth row)      10.2%    25.4%       1.292%    1.650%
+   23d0c67's pattern, Metal5 every second row      16.2%    25.4%       1.133%    1.436%
+   23d0c67's pattern, 8 um straps, fourth row      10.2%    20.3%       1.526%    2.183%
+
+   * b08a439's rail-end rule found no room for one strap, and pdngen dropped its other
+     rail-end straps, so these grids left rail ends uncovered.
+
+Metal5 straps 4 um wide, or every third row, put a strap of one net over the other net's rail
+via stacks and pdngen stopped (PDN-0179), so 2.5 um in even row counts is what fits.
+
+Change (23d0c67, branch grid-pitch)
+-----------------------------------
+
+- b08a439's rule, a 50 um pattern with 5 um straps added at rail ends, does not carry over to a
+  closer pitch: at 40 um there is no room for a 5 um strap 5 um clear of both neighbours. The
+  straps are placed instead span by span between the rail ends (the core's edges, the logic
+  strip's east end and the column channel's two ends). Each span takes a whole number of
+  half pitches, 19.5 to 20.3 um, with a strap centred on each end, and the nets alternate. At the
+  core's edges the strap lies inside the core, and on the east edge a width in, because pdngen's
+  bounds check (PDN-0185) counts the offset to the strap's left edge though it draws the strap
+  centred on it. There the other net's nearest strap is 20 um (west) and 25 um (east) from the
+  rows' end. The comment in ``pdn.tcl`` that gives both nets a strap within half a gap of every
+  end holds for the strip's and the channel's ends only.
+- TopMetal1 straps stay 10 um wide, at a 40 um pitch: 25% of the layer for each rail.
+- Metal5 straps in every fourth row (``metal5_rows 4``): 10% of the layer for each rail over the
+  core, about a sixth in the rows.
+- After pdngen, the script stops if any of the 103 straps is missing. ``PDN_FAULT=near_strap``,
+  a 5 um VSS strap 2 um from the first strap, shows that check fail on run 28's tree stage:
+  ``sift_fe: pdngen dropped the VSS strap at x 22.08 to 27.08 um``.
+
+Every second row read 0.2% better on run 28's layout but was not taken. Built from synthesis
+(run 29 B, stopped after the global route), it read VSS 1.887% at the tree stage, at a clock
+buffer (``clkbuf_7_96_0_clk_regs``, (1188, 1871) um) that the tree placed on the column channel's
+west end, 15 um from the nearest VSS strap. Every fourth row read 1.545% in the same stage of its
+own build (below).
+
+Run 29: ``make signoff`` of 23d0c67
+-----------------------------------
+
+Run 29 is ``make signoff`` of branch grid-pitch at 23d0c67 in a clone with an empty build folder,
+with the committed thread counts. Stage figures, from its log:
+
+.. code-block:: text
+
+   synthesis        67,368 cells, as run 26
+   grid             103 TopMetal1 straps; VDD 10.2% of Metal5 and 25.4% of TopMetal1,
+                    VSS 10.1% and 24.9%; supply pins VDD at x 339.60, 1024.13, 1741.59 um,
+                    VSS at x 359.88, 1044.25, 1721.70 um
+   placement        1,294,063 um2, 55.8% of the rows; func setup +0.033 ns at slow with ideal
+                    clocks (run 26: +0.266 ns)
+   tree             macro clock lead 1.817 ns slow, 0.732 ns fast, no delay cell; 4,136 clock
+                    cells; clk mean arrival 4.186 ns slow
+   repair           func -2.906 ns before, +0.090 ns setup and +0.050 ns hold after the
+                    capture and shift rounds; hold cells 9,471 um2 (0.7%)
+   global route     0 overflow; func setup -0.858 ns, hold -0.023 ns before repair;
+                    after repair setup -0.043 ns, hold +0.050 ns (run 26: -0.009, -0.211 ns)
+   detailed route   9 violations left after pass 20 (3,584 s; run 26: 0 in 5,660 s): TopMetal1
+                    and Metal5 shorts and spacing between signal nets and against both rails,
+                    all at x 1552 to 1597 um, y 1876 to 1903 um, over u_grad_mem_2
+   ir_bist          tree stage VDD 1.336%, VSS 1.545% (worst cell _57327_ at (341, 1766) um);
+                    global route VDD 1.342%, VSS 1.550%; detailed route, with fill and
+                    extracted wires, VDD 1.425%, VSS 1.650% (worst at (1260, 1380) um, the
+                    column channel's east end), 308.3 mW in all
+
+Global routing resources and use, run 28 (050bd04's grid) against run 29:
+
+.. code-block:: text
+
+   layer       resources run 28   run 29      usage run 28   run 29
+   Metal2      494,191            489,316     47.65%         48.25%
+   Metal3      780,567            778,005     33.70%         34.54%
+   Metal4      738,089            730,526     18.69%         18.91%
+   Metal5      1,129,999          1,045,698   6.23%          6.65%
+   TopMetal1   76,714             66,911      3.01%          2.16%
+
+What was not checked
+--------------------
+
+- The probes' rebuilt grids were not checked against routed wires; they are estimates of each
+  grid's drop on one placement.
+- The tree-stage figures are not the final layout's. From the two grids above, the final layout
+  has read 0.10% to 0.13% more.

@@ -9,30 +9,44 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/26_final.png" width="240" alt="sift_fe final layout, run 26">
 
-**Status: not signed off.** Two of the project's own checks miss their targets (static IR under
-BIST and starting utilization, below), so the design is not signed off. The sign-off command's
-run on run 26 printed SIGNOFF FAIL on one item only, the stale pending row for its record, which
-is now removed. A second sign-off run of the same layout at 5f69021 (`signoff run --out
-build/signoff/verify`, record compared with the committed figures) printed SIGNOFF PASS: 29
-passed; not applicable: lock, frozen, rebuilt, levels, faults. The figures below come from run 26 unless a row names
-another run: `make signoff` of 5d919fb from an empty build folder (its sign-off run and
+**Status: not signed off.** Run 26, the last layout built to the end, passed the sign-off command
+(SIGNOFF PASS at 5f69021, below) but missed two of the project's own checks, static IR under BIST
+(VSS 2.092%) and starting utilization, so the design is not signed off. Commit 23d0c67 changes the
+power grid for the IR miss: TopMetal1 straps at a 40 um pitch with one centred on every rail end,
+and Metal5 straps in every fourth row. Its own build from an empty folder, run 29 (`make signoff`
+of 23d0c67, runs/28_grid_pitch.rst), read ir_bist VSS 1.650% and VDD 1.425% on its detailed
+route, before the finishing stage and the ECO, and was in its finishing stage when this commit
+was made. Its ECO, sign-off run and `make checks` have not run. Main builds 23d0c67's grid, so
+the supply pin positions in the integration notes are run 29's, and a final layout's views and
+figures come from run 29 once it finishes. The other figures below come from run 26 unless a
+row names another run: `make signoff` of 5d919fb from an empty build folder (its sign-off run and
 `runs/signoff.csv` from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with the same stages).
 Issue 10 (closure) and issue 11 (hand-off views, documents and release 1.0) stay open on the two
-misses. Release 1.0 has not been made: `signoff run --release` admits nothing open.
+items below. Release 1.0 has not been made: `signoff run --release` admits nothing open.
 
 - Run 26 (runs/26_clean_rebuild.rst): every stage from synthesis to GDS, the ECO included, built in
   one `make signoff` from an empty build folder. The first ECO attempt stopped on RSZ-3006 and was
-  fixed in the ECO script (5d919fb); the content stamps kept the stages ahead of it. Its sign-off run passed 28 groups (slack 84 of 84, electrical 37 of 37, clocks with clk port skew 0.454 ns against 0.5, DRC, LVS, antenna, IR on the workload, gatesim 24 of 24, mutants 28 of 30) and failed only on the pending row sift_fe:record, under which nothing failed once the run had written runs/signoff.csv; the row is removed and the file committed from that run. Lock, frozen, rebuilt, levels and faults were not applicable in the clone (no locked limits beside it; nothing listed).
+  fixed in the ECO script (5d919fb); the content stamps kept the stages ahead of it. Its sign-off
+  run passed 28 groups (slack 84 of 84, electrical 37 of 37, clocks with clk port skew 0.454 ns
+  against 0.5, DRC, LVS, antenna, IR on the workload, gatesim 24 of 24, mutants 28 of 30) and
+  failed only on the pending row sift_fe:record, under which nothing failed once the run had
+  written runs/signoff.csv; the row is removed and the file committed from that run. A second
+  sign-off run of the same layout at 5f69021 (`signoff run --out build/signoff/verify`, record
+  compared with the committed figures) printed SIGNOFF PASS: 29 passed; not applicable: lock,
+  frozen, rebuilt, levels, faults (no locked limits beside the clone; nothing listed).
 - `make checks` on run 26: scan_sim, xprop_sim, hold_share (2.17%), scan_chains, clock_offset (clk
   port registers within 0.404 ns of the mean), pin_table and port_timing (every mode at slow and
   fast) pass. ir_bist and utilization miss.
+- Run 29 so far: placed func setup +0.033 ns with ideal clocks; global route with no overflow,
+  setup -0.043 ns and hold +0.050 ns after repair; detailed route 9 violations left after its
+  21 passes (run 26: 0), TopMetal1 and Metal5 shorts and spacing in one place over the east
+  macro column, left to the finishing stage's rounds.
 - Open items in `signoff/pending`, each the project's own row:
-  - ir_bist: VSS 2.092% (25.1 mV) under BIST activity on run 26's layout, against 2%; VDD 1.767%.
-    The worst VSS cells sit at the column channel's east rows end, where the VSS rails run 29 um
-    past their last strap. The grids built and measured so far: four variants on run 14 B's layout
-    (VSS 4.20% to 2.20%), c1511cd's (3.02%) and 050bd04's (2.092% in this run); a fourth with a strap at every rail end (branch
-    grid-rail-ends, b08a439) read 2.002% on run 20's layout (run 27) and needs a rebuild from the
-    grid stage.
+  - ir_bist: not yet measured on a final layout of 23d0c67's grid. Run 26's final layout, with
+    050bd04's grid, read VSS 2.092% (25.1 mV) against 2%. Run 29 read VSS 1.650% on its detailed
+    route, and final layouts have read 0.10% to 0.13% above their tree stage (run 28). The grids
+    measured before: four variants on run 14 B's layout (VSS 4.20% to 2.20%), c1511cd's (3.02%),
+    050bd04's (2.092%) and b08a439's (2.002% on run 20's layout, branch grid-rail-ends).
   - utilization: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL
     freeze (design review D19).
 
@@ -53,14 +67,14 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | a4e1d88, `make model-test` |
 | Cells | about 33,000 (estimate), at most 66,000 synthesized | 67,368 at synthesis; 56,311 without buffers and ties, which sign-off's size check counts against 66,000; 12,201 flops | run 26 at 5d919fb (run 20 the same) |
 | Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2); starting utilization 51.49% (miss: outside 53 +/- 1%, design review D19); 55.7% of the rows beside the macros after placement | run 26, `make checks` |
-| Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.266 ns (run 18: -0.336 ns, on the horizontal filter) | run 26 (run 20 the same) |
+| Placed func WNS, slow, ideal clocks | -0.46 ns or better | +0.033 ns with 23d0c67's grid; +0.266 ns in run 26 (run 18: -0.336 ns, on the horizontal filter) | run 29; run 26 |
 | Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches; scan_sim and scan_chains pass on the final netlist | run 26, `make checks` |
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.707 ns slow, 0.749 ns fast on the final layout (`clock_offset`); 1.708 and 0.693 ns at the tree stage, no delay cell | run 26 |
 | Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | run 26 |
-| Global route | no overflow | 0 overflow; after repair on the routes setup -0.009 ns, hold -0.211 ns, left to the ECO's hold rounds | run 26 |
-| Detailed routing | no violations | 0 violations (5,660 s); finishing stage clean after 3 rounds; 0 after every ECO round | run 26 |
+| Global route | no overflow | 0 overflow; after repair on the routes setup -0.043 ns, hold +0.050 ns (run 26: -0.009 ns and -0.211 ns, the hold left to the ECO's hold rounds) | run 29; run 26 |
+| Detailed routing | no violations | run 29: 9 violations after 21 passes (3,584 s), left to the finishing stage; run 26: 0 violations (5,660 s), finishing stage clean after 3 rounds, 0 after every ECO round | run 29; run 26 |
 | Hold buffers | under 10% of cell area | 1.0% hold cells after the ECO; hold share 2.17% on the final layout (hold and other delay cells) | run 26, `make checks` |
-| Static IR on BIST activity | 2% per rail | VDD 1.767%, VSS 2.092% (miss) on run 26's layout with 050bd04's grid; branch grid-rail-ends read VSS 2.002% (miss), VDD 1.842% on run 20's layout | run 26 `make checks`; run 27 |
+| Static IR on BIST activity | 2% per rail | 23d0c67's grid: VSS 1.650%, VDD 1.425% on run 29's detailed route, before the finishing stage and the ECO (the final layout not yet measured); run 26's final layout with 050bd04's grid: VDD 1.767%, VSS 2.092% (miss) | run 29; run 26 `make checks` |
 | Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 at sign-off; setup_slack_ns +0.010, hold_slack_ns +0.017 (ECO estimate setup +0.010 ns, hold +0.029 ns) | run 26 |
 | Port register skew, clk | within 0.5 ns of the mean at every corner | 0.454 ns at slow, 0.305 ns typical, 0.223 ns fast at sign-off (`clock_offset`: 0.404 ns) | run 26 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | 28 groups pass at sign-off, among them slack, electrical (37 of 37), clocks, corners, DRC, LVS, antenna, power (102.7 mW), IR and gatesim (24 of 24); record failed only on its stale pending row, now removed | run 26 (`make signoff SIGNOFF_FLAGS=--record` at b2e8fb0) |
@@ -81,10 +95,11 @@ command, which CI runs through `.ci/run`, is:
 `bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at 6dd2f97, beside run
 24's ECO and run 20's sign-off run: design, bench (17 of 17 items; 89 s of simulation under that
 load, against the 40 s target), coverage and mutants, 16 model tests with 3 listed misses, the
-floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s, and in a rehearsal at 6564869 (clean clone, empty HOME,
-about 34 minutes beside a sign-off run; exit 0). The commits
-since then change documents, run records, `signoff/pending`, and `scripts/ir_bist.tcl`, which CI
-does not run. The ECO's change (ebafb0c) is not run by CI either.
+floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s, and in
+rehearsals (clean clone, empty HOME, exit 0) at 6564869, at 2761ced in 14 minutes on a quiet
+machine, and at 23d0c67, the grid change, in 30 minutes at the lowest priority beside run 29's
+detailed route (its floorplan check passed on the new grid). The commits since 23d0c67 change
+documents, run records and `signoff/pending`. The ECO's change (ebafb0c) is not run by CI.
 
 | Target | What it does |
 |---|---|
