@@ -117,6 +117,44 @@ with the committed thread counts. Stage figures, from its log:
                     extracted wires, VDD 1.425%, VSS 1.650% (worst at (1260, 1380) um, the
                     column channel's east end), 308.3 mW in all
 
+ECO rounds, from the run's log (setup at slow and hold at fast on each round's extraction):
+
+.. code-block:: text
+
+   capture   setup +3.666 ns, hold -0.054 ns; 33 hold buffers; clk port registers -0.373 to
+             +0.381 ns at slow, none outside 0.45 ns, so none swapped; 0 routing violations
+   shift     0 nets rerouted, 0 routing violations
+   func 1    setup -0.480 ns (TNS -2.82 ns), hold +0.006 ns; 207 slew and 148 capacitance
+             misses; 554 nets rerouted; 24 routing violations left after pass 20, shorts on
+             TopMetal1 and Metal5 over u_grad_mem_1 and u_grad_mem_2 (x 1550 to 1592 um)
+   func 2    setup -1.983 ns (TNS -182.37 ns), hold -0.059 ns, on the wires of those shorts;
+             73 slew, 20 capacitance misses; 80 nets rerouted, 0 routing violations
+   func 3    setup -0.099 ns, hold +0.015 ns; 23 slew, 9 capacitance misses; 24 nets rerouted
+   func 4    setup -0.039 ns, hold +0.026 ns; 5 slew, 2 capacitance misses on 4 drivers that
+             no size fixes; nothing changed
+   func 5    setup -0.122 ns (TNS -0.16 ns), hold +0.026 ns; the same 5 and 2 misses; 2 pin
+             swaps, +0.018 ns estimated; the script's last round, so its result was checked
+             by no further round
+   final     5,933 s for the ECO; cell area 1,448,152 um2 (62.4%), hold cells 11,904 um2
+             (0.8%); clk port registers -0.384 to +0.410 ns at slow, -0.157 to +0.206 ns at
+             fast; macro clock lead 1.826 ns slow, 0.732 ns fast (u_dog_mem_2)
+
+The first func round's routing left shorts where the detailed route had left its 9 violations,
+over the east column's macros. There signals cross the macros north and south on TopMetal1 only.
+By the layer's width and spacing (1.64 um each), a 9.9 um gap between straps of the 40 um pattern
+holds two wires and a 15 um gap of the 50 um pattern four, so the layer keeps about 0.10 signal
+tracks a micron against 0.16. The global router, with TopMetal1 derated, counted 13% fewer
+resources and 2.16% use, and did not show it. Those shorts cost the ECO two of its five rounds,
+and it ended with setup and electrical misses that a further round might have taken. The cause
+was read from the reports; no route with fewer TopMetal1 wires over the macros was tried.
+
+``ir_bist`` on the finishing stage's database read VSS 1.654% and VDD 1.418%, and on the final
+layout (the same script on ``build/back/final/sift_fe.odb``, 308.3 mW under BIST activity) VSS
+19.500 mV (1.625%, worst cell _57327_ at (341, 1766) um) and VDD 17.026 mV (1.419%): a pass.
+
+.. image:: 29_final.png
+   :width: 300
+
 Global routing resources and use, run 28 (050bd04's grid) against run 29:
 
 .. code-block:: text
