@@ -72,13 +72,15 @@ set max_routing_layer TopMetal1
 # taps a rail, most of the BIST drop is taken spreading out from the taps, across on Metal5 (0.103 ohm/sq) and along
 # on TopMetal1 (0.021 ohm/sq), and the rest on the Metal1 rails between straps. Metal5 straps every fourth row and
 # TopMetal1 at 40 um with 10 um straps took ir_bist on run 28's tree-stage layout from 1.87% (every sixth row, 50 um)
-# to 1.65%. Signals use 6% of Metal5 after global routing, so the denser Metal5 costs little.
+# to 1.65%. Signals use 6% of Metal5 after global routing, so the denser Metal5 costs little. Over the macro columns
+# TopMetal1 keeps a 50 um pitch for the signals that cross them (see pdn.tcl).
 set rail_width 0.44
 set rail_via_columns 4
 set metal5_width 2.5
 set metal5_rows 4
 set topmetal1_width 10.0
 set topmetal1_pitch 40.0
+set topmetal1_macro_pitch 50.0
 set sram_metal5_width 3.0
 set sram_metal5_pitch 40.0
 set supply_pins_per_edge 3

@@ -107,12 +107,22 @@ set rail_ends [lreplace $rail_ends 0 0 [expr {max([lindex $rail_ends 0], [$core 
 set rail_ends [lreplace $rail_ends end end [expr {min([lindex $rail_ends end], [$core xMax] - 2 * $inset)}]]
 
 # Place the straps span by span, alternating the nets
+# Over the macro columns only TopMetal1 carries signals north and south. At the rows' 40 um pitch a gap between straps
+# holds two signal wires, and in run 29 the ECO's routing left shorts over u_grad_mem_1 and u_grad_mem_2 that cost it
+# two of its rounds. Spans over the macros keep run 26's 50 um pitch, four wires a gap; on run 29's tree stage this
+# read ir_bist VSS 1.629% against 1.545% with 40 um throughout.
 set grid_step [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set straps {}
 set net_name VDD
-set half [expr {$topmetal1_pitch / 2}]
 foreach left [lrange $rail_ends 0 end-1] right [lrange $rail_ends 1 end] {
     set span [expr {($right - $left) / double($dbu)}]
+    set middle [expr {($left + $right) / 2}]
+    set half [expr {$topmetal1_pitch / 2}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] <= $middle && [[$inst getBBox] xMax] >= $middle} {
+            set half [expr {$topmetal1_macro_pitch / 2}]
+        }
+    }
     set count [expr {max(1, round($span / $half))}]
     puts [format "sift_fe: span %.2f to %.2f um, %d straps %.2f um apart" [expr {$left / double($dbu)}] \
         [expr {$right / double($dbu)}] $count [expr {$span / $count}]]
