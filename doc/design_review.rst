@@ -398,7 +398,11 @@ Implementation findings
        (branch grid-pitch) puts the TopMetal1 straps at 40 um with one centred on every rail
        end and the Metal5 straps in every fourth row: VSS 1.545% and VDD 1.336% at the tree
        stage of its own build (run 29), where 050bd04's grid read 1.992% and run 26's final
-       layout 0.10% more. Open until ir_bist passes on a final layout (pending row ir_bist)
+       layout 0.10% more. Run 29's final layout passed ir_bist at VSS 1.625% and VDD 1.419%,
+       but its ECO lost two rounds to routing shorts over the east macros, where the closer
+       pitch left TopMetal1 fewer signal tracks, and sign-off failed slack and electrical.
+       b764fd0 keeps 50 um over the macro columns (VSS 1.629% on run 29's tree stage). Open
+       until ir_bist passes on a final layout of main's grid (pending row ir_bist)
    * - D19
      - The starting utilization on run 20's placement is 51.49% against the specification's
        53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and

@@ -505,13 +505,15 @@ sits in the logic strip at mid-height, beside the kp_* pins that it feeds. Signa
 to TopMetal1. The grid has Metal1 rails, Metal5 straps and TopMetal1 straps running north to south,
 with Metal5 stripes across the macros' Metal4 supply pins. Each rail is fed by six TopMetal1 pins,
 three on the north edge and three on the south edge. The TopMetal1 straps are 10 um wide and
-alternate between VDD and VSS about every 20 um. Each span between two places where rows start or
-end (the core's edges, the logic strip's east end and the column channel's two ends) takes a whole
-number of such steps, with a strap centred on each end, so that both rails have a strap within
+alternate between VDD and VSS about every 20 um over the logic strip and the column channel, and
+every 25 um over the macro columns, where TopMetal1 alone carries signals north and south. Each
+span between two places where rows start or end (the core's edges, the logic strip's east end
+and the column channel's two ends) takes a whole number of such steps, with a strap centred on
+each end, so that both rails have a strap within
 15 um of the strip's and the channel's ends. At the core's edges the strap lies inside the core,
 and the other rail's nearest strap is 20 um (west) and 25 um (east) from the rows' end. The Metal5 straps in the rows are 2.5 um wide, in the middle of every
 second row, VDD and VSS in turn. Most of the drop under BIST is taken spreading out from the six
-taps, across on Metal5 and along on TopMetal1, so each rail takes a quarter of TopMetal1 and a
-sixth of Metal5 in the rows. Each rail crossing under a TopMetal1 strap takes a via
+taps, across on Metal5 and along on TopMetal1, so each rail takes a quarter of TopMetal1 over the
+rows, a fifth over the macros, and a sixth of Metal5 in the rows. Each rail crossing under a TopMetal1 strap takes a via
 stack four cuts wide rather than the strap's full 10 um, which leaves Metal2 to Metal4 under the
 straps to signals.

@@ -155,6 +155,57 @@ layout (the same script on ``build/back/final/sift_fe.odb``, 308.3 mW under BIST
 .. image:: 29_final.png
    :width: 300
 
+Run 29's sign-off run (``make signoff``'s own, with ``--record`` given to it by a local
+change to the clone's ``flow/back.mk``, as ``SIGNOFF_FLAGS`` would; not committed) and
+``make checks``, so far:
+
+.. code-block:: text
+
+   FAIL  slack        82 of 84 items passed
+         fail setup/func/slow_1p08V_125C: -0.039332 ns, u_frontend.u_ring_ctrl.col_pix[73]
+              to u_datapath.u_vfilter.deriv_high_q[11]; 2 of 26755 endpoints miss
+         (the same in bist)
+   FAIL  electrical   25 of 37 items passed
+         slew at slow in every mode: 5 pins over; worst _60889_/B 2.704 ns (at most 2.507)
+         capacitance at slow in every mode: u_keypoint.u_grad_ring.pair_q[34] 678.5 fF and
+              u_bist.cmp_kind[0] 659.7 fF (at most 600); at typical pair_q[34] 606.7 fF
+   PASS  design, size, structure, equiv, placement, grid, antenna, crossings, bench,
+         parasitics, corners, coverage, macros, lvs (10 of 10), clocks (44 of 44),
+         constrained, exceptions, sdc, power
+
+   ir_bist: PASS worst static drop 1.625% of 1.20 V under BIST activity (limit 2% a rail)
+   scan_sim, xprop_sim, scan_chains, pin_table: PASS; hold_share: PASS 1.58%
+   utilization: FAIL starting utilization 51.48% is outside 53 +/- 1%
+   port_timing: PASS in every mode at slow and fast
+
+The four drivers behind the electrical misses are registers and gates that the ECO's sizing
+could not size up ("4 drivers over a limit, 0 sized up" in rounds 4 and 5), and repair_design,
+which times on the placement estimate, found nothing to buffer. A sixth func round, tried on
+round 5's database outside the flow, read setup -0.039 ns and the same 5 and 2 pins on its
+extraction, swapped the pins of 3 gates as round 5 had of 2, and rerouted them (20 router
+markers, then 0). Rounds 4, 5 and 6 started at -0.039, -0.122 and -0.039 ns with nothing
+between them but pin swaps on 3, 2 and 3 gates, which the ECO's count of nets to reroute does
+not include (0 nets each time). Whether the same gates were swapped back and forth was not
+checked. More rounds alone may not close setup.
+
+Change (b764fd0): 50 um over the macro columns
+----------------------------------------------
+
+The spans over the two macro columns take TopMetal1 at a 50 um pitch again, four signal wires a
+gap, and the logic strip and the column channel keep 40 um. The Metal5 rows are unchanged. On
+run 29's tree stage, with the grid rebuilt as above:
+
+.. code-block:: text
+
+   over the macro columns     straps   TopMetal1 (VDD)   VDD       VSS
+   40 um (23d0c67)            103      25.4%             1.336%    1.545%
+   50 um (b764fd0)            87       21.5%             1.417%    1.629%
+   60 um (probe)              77       19.1%             1.550%    1.660%
+
+Run 30 is ``make signoff`` of b764fd0 from an empty build folder, started at 07:10 beside run
+29's sign-off run. It moves the supply pins again (VDD at x 339.60, 1034.19, 1711.76 um; VSS at
+359.88, 1059.35, 1736.62 um on run 29's tree stage).
+
 Global routing resources and use, run 28 (050bd04's grid) against run 29:
 
 .. code-block:: text

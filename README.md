@@ -9,46 +9,45 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/26_final.png" width="240" alt="sift_fe final layout, run 26">
 
-**Status: not signed off.** Run 26, the last layout built to the end, passed the sign-off command
-(SIGNOFF PASS at 5f69021, below) but missed two of the project's own checks, static IR under BIST
-(VSS 2.092%) and starting utilization, so the design is not signed off. Commit 23d0c67 changes the
-power grid for the IR miss: TopMetal1 straps at a 40 um pitch with one centred on every rail end,
-and Metal5 straps in every fourth row. Its own build from an empty folder, run 29 (`make signoff`
-of 23d0c67, runs/28_grid_pitch.rst), read ir_bist VSS 1.650% and VDD 1.425% on its detailed
-route, before the finishing stage and the ECO, and was in its finishing stage when this commit
-was made. Its ECO, sign-off run and `make checks` have not run. Main builds 23d0c67's grid, so
-the supply pin positions in the integration notes are run 29's, and a final layout's views and
-figures come from run 29 once it finishes. The other figures below come from run 26 unless a
-row names another run: `make signoff` of 5d919fb from an empty build folder (its sign-off run and
-`runs/signoff.csv` from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with the same stages).
-Issue 10 (closure) and issue 11 (hand-off views, documents and release 1.0) stay open on the two
-items below. Release 1.0 has not been made: `signoff run --release` admits nothing open.
+**Status: not signed off.** No layout of the current commit has been built to the end. The two
+last full builds each missed something:
 
-- Run 26 (runs/26_clean_rebuild.rst): every stage from synthesis to GDS, the ECO included, built in
-  one `make signoff` from an empty build folder. The first ECO attempt stopped on RSZ-3006 and was
-  fixed in the ECO script (5d919fb); the content stamps kept the stages ahead of it. Its sign-off
-  run passed 28 groups (slack 84 of 84, electrical 37 of 37, clocks with clk port skew 0.454 ns
-  against 0.5, DRC, LVS, antenna, IR on the workload, gatesim 24 of 24, mutants 28 of 30) and
-  failed only on the pending row sift_fe:record, under which nothing failed once the run had
-  written runs/signoff.csv; the row is removed and the file committed from that run. A second
-  sign-off run of the same layout at 5f69021 (`signoff run --out build/signoff/verify`, record
-  compared with the committed figures) printed SIGNOFF PASS: 29 passed; not applicable: lock,
-  frozen, rebuilt, levels, faults (no locked limits beside the clone; nothing listed).
-- `make checks` on run 26: scan_sim, xprop_sim, hold_share (2.17%), scan_chains, clock_offset (clk
-  port registers within 0.404 ns of the mean), pin_table and port_timing (every mode at slow and
-  fast) pass. ir_bist and utilization miss.
-- Run 29 so far: placed func setup +0.033 ns with ideal clocks; global route with no overflow,
-  setup -0.043 ns and hold +0.050 ns after repair; detailed route 9 violations left after its
-  21 passes (run 26: 0), TopMetal1 and Metal5 shorts and spacing in one place over the east
-  macro column, left to the finishing stage's rounds.
-- Open items in `signoff/pending`, each the project's own row:
-  - ir_bist: not yet measured on a final layout of 23d0c67's grid. Run 26's final layout, with
-    050bd04's grid, read VSS 2.092% (25.1 mV) against 2%. Run 29 read VSS 1.650% on its detailed
-    route, and final layouts have read 0.10% to 0.13% above their tree stage (run 28). The grids
-    measured before: four variants on run 14 B's layout (VSS 4.20% to 2.20%), c1511cd's (3.02%),
-    050bd04's (2.092%) and b08a439's (2.002% on run 20's layout, branch grid-rail-ends).
-  - utilization: 51.49% starting utilization against 53 +/- 1%, on the outline held since RTL
+- Run 26 (`make signoff` of 5d919fb from an empty build folder, runs/26_clean_rebuild.rst) passed
+  the sign-off command (SIGNOFF PASS in a second run at 5f69021, record compared) but missed
+  static IR under BIST (VSS 2.092% against 2%) and starting utilization.
+- Run 29 (`make signoff` of 23d0c67, runs/28_grid_pitch.rst) built a new power grid: TopMetal1
+  straps at a 40 um pitch with one centred on every rail end, and Metal5 straps in every fourth
+  row. `make checks` passed ir_bist on its final layout at VSS 1.625% and VDD 1.419%. Its sign-off
+  run failed slack (setup -0.039 ns at slow, 2 of 26,755 endpoints) and electrical (5 pins over
+  their slew limit, 2 over their capacitance limit). Its ECO's first round left routing shorts
+  over the east macros, where the closer pitch took TopMetal1 tracks from the signals that cross
+  them, and two of its five rounds went on those.
+- Main (b764fd0) keeps the 40 um pitch over the rows and puts TopMetal1 back to 50 um over the
+  macro columns (VSS 1.629% on run 29's tree stage). Run 30, its `make signoff` from an empty build
+  folder, was running when this commit was made and has no figures here.
+
+Figures below come from run 26 unless a row names another run. Its sign-off run and
+`runs/signoff.csv` come from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with 5d919fb's
+stages. Issue 10 (closure) and issue 11 (hand-off views, documents and release 1.0) stay open.
+Release 1.0 has not been made: `signoff run --release` admits nothing open.
+
+- Run 26's sign-off run passed 28 groups (slack 84 of 84, electrical 37 of 37, clocks with clk
+  port skew 0.454 ns against 0.5, DRC, LVS, antenna, IR on the workload, gatesim 24 of 24,
+  mutants 28 of 30) and failed only on a stale pending row; the second run printed SIGNOFF PASS:
+  29 passed; not applicable: lock, frozen, rebuilt, levels, faults (no locked limits beside the
+  clone; nothing listed). `make checks` on run 26: scan_sim, xprop_sim, hold_share (2.17%),
+  scan_chains, clock_offset, pin_table and port_timing pass; ir_bist and utilization miss.
+- Run 29's sign-off run passed design, size, structure, equiv, placement, grid, antenna,
+  crossings, bench, parasitics, corners, coverage, macros, LVS, clocks, constrained, exceptions,
+  sdc and power; the groups still running when this commit was made are not counted here. Its
+  `make checks`: ir_bist, scan_sim, xprop_sim, hold_share (1.58%), scan_chains, pin_table and
+  port_timing pass; utilization misses (51.48%).
+- Open items in `signoff/pending`:
+  - ir_bist: not yet measured on a final layout of b764fd0's grid (run 29's 23d0c67 grid passed
+    at 1.625%).
+  - utilization: 51.48% starting utilization against 53 +/- 1%, on the outline held since RTL
     freeze (design review D19).
+  - sift_fe:slack and sift_fe:electrical: run 29's misses, above.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -72,10 +71,10 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | 1.707 ns slow, 0.749 ns fast on the final layout (`clock_offset`); 1.708 and 0.693 ns at the tree stage, no delay cell | run 26 |
 | Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | run 26 |
 | Global route | no overflow | 0 overflow; after repair on the routes setup -0.043 ns, hold +0.050 ns (run 26: -0.009 ns and -0.211 ns, the hold left to the ECO's hold rounds) | run 29; run 26 |
-| Detailed routing | no violations | run 29: 9 violations after 21 passes (3,584 s), left to the finishing stage; run 26: 0 violations (5,660 s), finishing stage clean after 3 rounds, 0 after every ECO round | run 29; run 26 |
+| Detailed routing | no violations | run 26: 0 violations (5,660 s), finishing stage clean after 3 rounds, 0 after every ECO round; run 29: 9 after 21 passes (3,584 s), 0 after the finishing stage, 24 after its ECO's first func round and 0 after the later rounds | run 26; run 29 |
 | Hold buffers | under 10% of cell area | 1.0% hold cells after the ECO; hold share 2.17% on the final layout (hold and other delay cells) | run 26, `make checks` |
-| Static IR on BIST activity | 2% per rail | 23d0c67's grid: VSS 1.650%, VDD 1.425% on run 29's detailed route, before the finishing stage and the ECO (the final layout not yet measured); run 26's final layout with 050bd04's grid: VDD 1.767%, VSS 2.092% (miss) | run 29; run 26 `make checks` |
-| Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 at sign-off; setup_slack_ns +0.010, hold_slack_ns +0.017 (ECO estimate setup +0.010 ns, hold +0.029 ns) | run 26 |
+| Static IR on BIST activity | 2% per rail | VSS 1.625%, VDD 1.419% on run 29's final layout (23d0c67's grid); b764fd0's grid read VSS 1.629% on run 29's tree stage, no final layout yet; run 26's final layout with 050bd04's grid: VSS 2.092% (miss) | run 29 `make checks`; run 26 |
+| Routed setup and hold, every mode, slow, typical and fast | met | run 26: slack 84 of 84 at sign-off, setup_slack_ns +0.010, hold_slack_ns +0.017; run 29: 82 of 84, setup -0.039 ns at slow in func and bist (miss) | run 26; run 29 |
 | Port register skew, clk | within 0.5 ns of the mean at every corner | 0.454 ns at slow, 0.305 ns typical, 0.223 ns fast at sign-off (`clock_offset`: 0.404 ns) | run 26 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | 28 groups pass at sign-off, among them slack, electrical (37 of 37), clocks, corners, DRC, LVS, antenna, power (102.7 mW), IR and gatesim (24 of 24); record failed only on its stale pending row, now removed | run 26 (`make signoff SIGNOFF_FLAGS=--record` at b2e8fb0) |
 | Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built by `make signoff` on run 26's final layout; `make port_timing` passes in every mode and corner (within 0.050 ns of the layout), `make port_timing-bad` fails as it should, `make pin_table` passes | run 26 |
