@@ -81,6 +81,7 @@ set metal5_rows 4
 set topmetal1_width 10.0
 set topmetal1_pitch 40.0
 set topmetal1_macro_pitch 50.0
+set topmetal1_end_step 15.0
 set sram_metal5_width 3.0
 set sram_metal5_pitch 40.0
 set supply_pins_per_edge 3

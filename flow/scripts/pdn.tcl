@@ -72,8 +72,8 @@ puts "sift_fe: $straps Metal5 strap pieces beside the macros"
 # end and dropped 34 mV there, and on run 20's final layout 70 um past at the core's west edge (3.02%). A uniform
 # pattern can cover only one net at a given rail end, and the 5 um straps added at the other ends were dropped by
 # pdngen, without a message, within 2 um of a strap of the other net (run 25). So each span between two rail ends takes
-# a whole number of half pitches, with a strap centred on every end. Both nets then have a strap within half a gap of
-# every end, and the pitch stays within a few percent of the nominal one.
+# a whole number of half pitches, with a strap centred on every end and the next strap pulled in (below), and the pitch
+# stays within a few percent of the nominal one.
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set west_right 0
 set east_left [$core xMax]
@@ -123,12 +123,32 @@ foreach left [lrange $rail_ends 0 end-1] right [lrange $rail_ends 1 end] {
             set half [expr {$topmetal1_macro_pitch / 2}]
         }
     }
-    set count [expr {max(1, round($span / $half))}]
-    puts [format "sift_fe: span %.2f to %.2f um, %d straps %.2f um apart" [expr {$left / double($dbu)}] \
-        [expr {$right / double($dbu)}] $count [expr {$span / $count}]]
-    for {set step 0} {$step < $count} {incr step} {
-        set centre [expr {$grid_step * round(($left + $step * ($right - $left) / double($count)) / $grid_step)}]
-        lappend straps [list $net_name $centre]
+
+    # Pull the other net's strap in to a 5 um gap from the strap on a rail end inside the core
+    # With a full step there, the rails of the other net ran 15 um past their last strap. In run 30 the VSS rails at
+    # the logic strip's east end read 29.4 mV (2.450%) at the tree stage, and 17.4 mV with the step shortened.
+    set positions [list $left]
+    set first $left
+    set last $right
+    set end_step [expr {round($topmetal1_end_step * $dbu)}]
+    if {$left != [lindex $rail_ends 0]} {
+        set first [expr {$left + $end_step}]
+        lappend positions $first
+    }
+    if {$right != [lindex $rail_ends end]} {
+        set last [expr {$right - $end_step}]
+    }
+    set count [expr {max(1, round(($last - $first) / double($dbu) / $half))}]
+    for {set step 1} {$step < $count} {incr step} {
+        lappend positions [expr {$first + $step * ($last - $first) / double($count)}]
+    }
+    if {$last != $right} {
+        lappend positions $last
+    }
+    puts [format "sift_fe: span %.2f to %.2f um, %d straps, %.2f um apart inside" [expr {$left / double($dbu)}] \
+        [expr {$right / double($dbu)}] [llength $positions] [expr {($last - $first) / double($dbu) / $count}]]
+    foreach position $positions {
+        lappend straps [list $net_name [expr {$grid_step * round($position / $grid_step)}]]
         set net_name [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
     }
 }
