@@ -401,8 +401,11 @@ Implementation findings
        layout 0.10% more. Run 29's final layout passed ir_bist at VSS 1.625% and VDD 1.419%,
        but its ECO lost two rounds to routing shorts over the east macros, where the closer
        pitch left TopMetal1 fewer signal tracks, and sign-off failed slack and electrical.
-       b764fd0 keeps 50 um over the macro columns (VSS 1.629% on run 29's tree stage). Open
-       until ir_bist passes on a final layout of main's grid (pending row ir_bist)
+       b764fd0 keeps 50 um over the macro columns (VSS 1.629% on run 29's tree stage), and on
+       its own build (run 30) the VSS rails 15 um past their last strap at the logic strip's end
+       read 2.450% at the tree stage. 4604285 puts the other net's strap 15 um from each end
+       strap: 1.529% on run 30's tree stage. Open until ir_bist passes on a final layout of
+       main's grid (pending row ir_bist)
    * - D19
      - The starting utilization on run 20's placement is 51.49% against the specification's
        53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and

@@ -9,7 +9,7 @@ described in *SIFT front end interface*, the scan and BIST procedures in *Test d
 
 Figures marked *run 26* were measured on the final layout of run 26 (``make signoff`` of commit
 5d919fb, run record *Clean rebuild of main from an empty build folder*). The supply pins are
-those of main's grid (b764fd0), which moved them, from the grid stage of run 30 (run record *Power
+those of main's grid (4604285), which moved them, from the grid stage of run 31 (run record *Power
 grid at a 40 um pitch with denser Metal5*). The other figures wait for a final layout of that
 grid.
 Every other figure is a requirement of *SIFT front end specification*.
@@ -77,18 +77,18 @@ centres are the same on both edges.
    :header-rows: 1
 
    * - Rail
-     - Pin centres, x (um, run 30)
+     - Pin centres, x (um, run 31)
      - Pin centres, y (um)
    * - VDD
-     - 339.60, 1034.19, 1711.76
+     - 365.16, 1045.12, 1757.65
      - 5.0 and 3109.72
    * - VSS
-     - 359.88, 1059.35, 1736.62
+     - 345.71, 1020.13, 1732.48
      - 5.0 and 3109.72
 
 Inside the block the grid runs Metal1 rails, Metal5 straps and TopMetal1 straps north to south,
 with Metal5 stripes across the SRAMs' supply pins. The pins sit on the TopMetal1 straps, so the
-pin positions move if the logic strip's width or the die height changes. The grid of b764fd0
+pin positions move if the logic strip's width or the die height changes. The grid of 4604285
 moved them from run 26's x positions (VDD 355.16, 1055.16, 1755.16 um; VSS 330.16, 1030.16,
 1730.16 um) to those above.
 

@@ -509,11 +509,12 @@ alternate between VDD and VSS about every 20 um over the logic strip and the col
 every 25 um over the macro columns, where TopMetal1 alone carries signals north and south. Each
 span between two places where rows start or end (the core's edges, the logic strip's east end
 and the column channel's two ends) takes a whole number of such steps, with a strap centred on
-each end, so that both rails have a strap within
-15 um of the strip's and the channel's ends. At the core's edges the strap lies inside the core,
-and the other rail's nearest strap is 20 um (west) and 25 um (east) from the rows' end. The Metal5 straps in the rows are 2.5 um wide, in the middle of every
-second row, VDD and VSS in turn. Most of the drop under BIST is taken spreading out from the six
-taps, across on Metal5 and along on TopMetal1, so each rail takes a quarter of TopMetal1 over the
-rows, a fifth over the macros, and a sixth of Metal5 in the rows. Each rail crossing under a TopMetal1 strap takes a via
-stack four cuts wide rather than the strap's full 10 um, which leaves Metal2 to Metal4 under the
-straps to signals.
+each end. The next strap, of the other rail, sits 15 um from it, 5 um clear, so that both rails
+have a strap within 10 um of the strip's and the channel's ends. At the core's edges the strap
+lies inside the core, and the other rail's nearest strap is 20 um (west) and 25 um (east) from
+the rows' end. The Metal5 straps in the rows are 2.5 um wide, in the middle of every second row,
+VDD and VSS in turn. Most of the drop under BIST is taken spreading out from the six taps, across
+on Metal5 and along on TopMetal1, so each rail takes about a quarter of TopMetal1 over the rows,
+a fifth over the macros, and a sixth of Metal5 in the rows. Each rail crossing under a TopMetal1
+strap takes a via stack four cuts wide rather than the strap's full 10 um, which leaves Metal2 to
+Metal4 under the straps to signals.

@@ -1,5 +1,5 @@
-Power grid at a 40 um pitch with denser Metal5, probed on run 28 and rebuilt in run 29
-=====================================================================================
+Power grid at a 40 um pitch with denser Metal5 (runs 28 to 31)
+==============================================================
 
 Run 27 left ``ir_bist`` at VSS 2.002% with a strap at every rail end, and put about 17 of the
 24 mV on the straps and vias between the six taps and the worst cells. Run 28 rebuilt main
@@ -156,8 +156,12 @@ layout (the same script on ``build/back/final/sift_fe.odb``, 308.3 mW under BIST
    :width: 300
 
 Run 29's sign-off run (``make signoff``'s own, with ``--record`` given to it by a local
-change to the clone's ``flow/back.mk``, as ``SIGNOFF_FLAGS`` would; not committed) and
-``make checks``, so far:
+change to the clone's ``flow/back.mk``, as ``SIGNOFF_FLAGS`` would; not committed) ended
+``SIGNOFF FAIL sift_fe (not signed off): 25 passed; failed: ir, slack, electrical; not
+applicable: lock, frozen, rebuilt, levels, faults, record``. DRC passed in 2,216 s. The IR group
+stopped with an error, because ``signoff/sift_fe.toml`` still gave the old grid's pin centres
+as the sources (``power.sources: ['TopMetal1', 330.16, 5.0] lies on no wire of VSS``). Its
+``runs/signoff.csv`` was not committed. The groups and ``make checks``:
 
 .. code-block:: text
 
@@ -169,12 +173,16 @@ change to the clone's ``flow/back.mk``, as ``SIGNOFF_FLAGS`` would; not committe
          slew at slow in every mode: 5 pins over; worst _60889_/B 2.704 ns (at most 2.507)
          capacitance at slow in every mode: u_keypoint.u_grad_ring.pair_q[34] 678.5 fF and
               u_bist.cmp_kind[0] 659.7 fF (at most 600); at typical pair_q[34] 606.7 fF
+   ERROR ir           0 of 2 items passed
+         error drop/VSS: power.sources: ['TopMetal1', 330.16, 5.0] lies on no wire of VSS
    PASS  design, size, structure, equiv, placement, grid, antenna, crossings, bench,
          parasitics, corners, coverage, macros, lvs (10 of 10), clocks (44 of 44),
-         constrained, exceptions, sdc, power
+         constrained, exceptions, sdc, power, routing, gatesim (24 of 24), rtl, mutants,
+         drc (2,216 s), goals
 
    ir_bist: PASS worst static drop 1.625% of 1.20 V under BIST activity (limit 2% a rail)
    scan_sim, xprop_sim, scan_chains, pin_table: PASS; hold_share: PASS 1.58%
+   clock_offset: PASS, macro clock offset at least 1.789 ns slow, 0.742 ns fast
    utilization: FAIL starting utilization 51.48% is outside 53 +/- 1%
    port_timing: PASS in every mode at slow and fast
 
@@ -202,9 +210,30 @@ run 29's tree stage, with the grid rebuilt as above:
    50 um (b764fd0)            87       21.5%             1.417%    1.629%
    60 um (probe)              77       19.1%             1.550%    1.660%
 
-Run 30 is ``make signoff`` of b764fd0 from an empty build folder, started at 07:10 beside run
-29's sign-off run. It moves the supply pins again (VDD at x 339.60, 1034.19, 1711.76 um; VSS at
-359.88, 1059.35, 1736.62 um on run 29's tree stage).
+Run 30 was ``make signoff`` of b764fd0 from an empty build folder. At its own tree stage
+``ir_bist`` read VSS 29.4 mV (2.450%), at a repair buffer and three gates at x 369 to 379 um,
+y 1916 um: the logic strip's east end, where the VSS rails ran 15 um past their last strap
+(the strap on the end is VDD). Cells 3 um apart on that rail read 22.5 and 28.9 mV. Run 29's
+placement had put no such load there. Run 30 was stopped after its tree stage.
+
+Change (4604285): the strap next to a rail end
+----------------------------------------------
+
+On each rail end inside the core (the strip's east end and the channel's two ends), the strap
+of the other net now sits 15 um from the strap on the end, a 5 um gap, and the rest of the span
+is divided evenly. Grids rebuilt on run 30's tree stage:
+
+.. code-block:: text
+
+   grid                                        VDD       VSS
+   b764fd0                                     1.408%    2.450%  (379, 1916) um
+   b764fd0, nets the other way round           1.611%    1.617%
+   4604285 (15 um from the end strap)          1.450%    1.529%  (VDD worst at (379, 1913) um)
+   4604285, nets the other way round           1.350%    2.292%
+
+The supply pins move with the straps, to VDD at x 365.16, 1045.12, 1757.65 um and VSS at
+345.71, 1020.13, 1732.48 um, and 259e710 puts the sign-off configuration's IR sources on them.
+Run 31 is ``make signoff`` of 259e710 from an empty build folder.
 
 Global routing resources and use, run 28 (050bd04's grid) against run 29:
 
@@ -224,3 +253,7 @@ What was not checked
   grid's drop on one placement.
 - The tree-stage figures are not the final layout's. From the two grids above, the final layout
   has read 0.10% to 0.13% more.
+
+Run 31 is ``make signoff`` of 259e710 in a clone with an empty build folder, started at 07:35,
+with ``--record`` given to its sign-off run by the same local change. Its grid stage printed the
+supply pins above and 89 TopMetal1 straps. It had no later figure when this record was written.

@@ -18,13 +18,16 @@ last full builds each missed something:
 - Run 29 (`make signoff` of 23d0c67, runs/28_grid_pitch.rst) built a new power grid: TopMetal1
   straps at a 40 um pitch with one centred on every rail end, and Metal5 straps in every fourth
   row. `make checks` passed ir_bist on its final layout at VSS 1.625% and VDD 1.419%. Its sign-off
-  run failed slack (setup -0.039 ns at slow, 2 of 26,755 endpoints) and electrical (5 pins over
-  their slew limit, 2 over their capacitance limit). Its ECO's first round left routing shorts
-  over the east macros, where the closer pitch took TopMetal1 tracks from the signals that cross
-  them, and two of its five rounds went on those.
-- Main (b764fd0) keeps the 40 um pitch over the rows and puts TopMetal1 back to 50 um over the
-  macro columns (VSS 1.629% on run 29's tree stage). Run 30, its `make signoff` from an empty build
-  folder, was running when this commit was made and has no figures here.
+  run printed SIGNOFF FAIL: 25 passed; failed: ir, slack, electrical. Slack: setup -0.039 ns at
+  slow, 2 of 26,755 endpoints. Electrical: 5 pins over their slew limit, 2 over their capacitance
+  limit. IR: the configuration's source points were the old grid's pins (fixed in 259e710). Its
+  ECO's first round left routing shorts over the east macros, where the closer pitch took
+  TopMetal1 tracks from the signals that cross them, and two of its five rounds went on those.
+- Main (259e710) keeps the 40 um pitch over the rows, puts TopMetal1 back to 50 um over the macro
+  columns (b764fd0), and pulls the strap next to each rail end inside the core to 15 um from the
+  end strap (4604285), after run 30's tree stage read VSS 2.450% at the logic strip's east end.
+  On run 30's tree stage that grid reads VSS 1.529%. Run 31, its `make signoff` from an empty
+  build folder, was running when this commit was made and has no figures here.
 
 Figures below come from run 26 unless a row names another run. Its sign-off run and
 `runs/signoff.csv` come from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with 5d919fb's
@@ -39,15 +42,15 @@ Release 1.0 has not been made: `signoff run --release` admits nothing open.
   scan_chains, clock_offset, pin_table and port_timing pass; ir_bist and utilization miss.
 - Run 29's sign-off run passed design, size, structure, equiv, placement, grid, antenna,
   crossings, bench, parasitics, corners, coverage, macros, LVS, clocks, constrained, exceptions,
-  sdc and power; the groups still running when this commit was made are not counted here. Its
-  `make checks`: ir_bist, scan_sim, xprop_sim, hold_share (1.58%), scan_chains, pin_table and
-  port_timing pass; utilization misses (51.48%).
+  sdc, power, routing, gatesim (24 of 24), rtl, mutants, DRC and goals. Its `make checks`:
+  ir_bist, scan_sim, xprop_sim, hold_share (1.58%), scan_chains, clock_offset (macro clock lead at
+  least 1.789 ns slow, 0.742 ns fast), pin_table and port_timing pass; utilization misses (51.48%).
 - Open items in `signoff/pending`:
-  - ir_bist: not yet measured on a final layout of b764fd0's grid (run 29's 23d0c67 grid passed
+  - ir_bist: not yet measured on a final layout of 4604285's grid (run 29's 23d0c67 grid passed
     at 1.625%).
   - utilization: 51.48% starting utilization against 53 +/- 1%, on the outline held since RTL
     freeze (design review D19).
-  - sift_fe:slack and sift_fe:electrical: run 29's misses, above.
+  - sift_fe:ir, sift_fe:slack and sift_fe:electrical: run 29's misses, above.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -73,7 +76,7 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Global route | no overflow | 0 overflow; after repair on the routes setup -0.043 ns, hold +0.050 ns (run 26: -0.009 ns and -0.211 ns, the hold left to the ECO's hold rounds) | run 29; run 26 |
 | Detailed routing | no violations | run 26: 0 violations (5,660 s), finishing stage clean after 3 rounds, 0 after every ECO round; run 29: 9 after 21 passes (3,584 s), 0 after the finishing stage, 24 after its ECO's first func round and 0 after the later rounds | run 26; run 29 |
 | Hold buffers | under 10% of cell area | 1.0% hold cells after the ECO; hold share 2.17% on the final layout (hold and other delay cells) | run 26, `make checks` |
-| Static IR on BIST activity | 2% per rail | VSS 1.625%, VDD 1.419% on run 29's final layout (23d0c67's grid); b764fd0's grid read VSS 1.629% on run 29's tree stage, no final layout yet; run 26's final layout with 050bd04's grid: VSS 2.092% (miss) | run 29 `make checks`; run 26 |
+| Static IR on BIST activity | 2% per rail | VSS 1.625%, VDD 1.419% on run 29's final layout (23d0c67's grid); 4604285's grid read VSS 1.529% on run 30's tree stage, no final layout yet; run 26's final layout with 050bd04's grid: VSS 2.092% (miss) | run 29 `make checks`; run 26 |
 | Routed setup and hold, every mode, slow, typical and fast | met | run 26: slack 84 of 84 at sign-off, setup_slack_ns +0.010, hold_slack_ns +0.017; run 29: 82 of 84, setup -0.039 ns at slow in func and bist (miss) | run 26; run 29 |
 | Port register skew, clk | within 0.5 ns of the mean at every corner | 0.454 ns at slow, 0.305 ns typical, 0.223 ns fast at sign-off (`clock_offset`: 0.404 ns) | run 26 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | 28 groups pass at sign-off, among them slack, electrical (37 of 37), clocks, corners, DRC, LVS, antenna, power (102.7 mW), IR and gatesim (24 of 24); record failed only on its stale pending row, now removed | run 26 (`make signoff SIGNOFF_FLAGS=--record` at b2e8fb0) |
