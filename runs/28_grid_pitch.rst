@@ -256,4 +256,12 @@ What was not checked
 
 Run 31 is ``make signoff`` of 259e710 in a clone with an empty build folder, started at 07:35,
 with ``--record`` given to its sign-off run by the same local change. Its grid stage printed the
-supply pins above and 89 TopMetal1 straps. It had no later figure when this record was written.
+supply pins above and 89 TopMetal1 straps. At its tree stage ``ir_bist`` read VSS 1.620% (worst
+cell place18765 at (405, 1757) um) and VDD 1.442%. Its global route had no overflow, with
+setup -0.859 ns and hold -0.070 ns before repair and +0.051 ns and -0.069 ns after (the hold
+is left to the ECO's rounds, as in run 26). It was in its detailed route when this record was
+written.
+
+With the clone's ``signoff/sift_fe.toml`` given run 29's own pin centres (a local change, not
+committed), ``signoff run --only ir`` on run 29's final layout passed: ``PASS ir 2 of 2 items
+passed``, ir_drop_mv 6.938 (0.578%) on the workload.

@@ -88,4 +88,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 28_grid_probes,2761ced,2026-12-24,ir,,,,,,,,main rebuilt through the global route (printed lines as run 26); grids rebuilt on its tree stage and ir_bist run on each: 050bd04 VSS 1.992%; b08a439 1.87%; 40 um pitch with a strap centred on every rail end and Metal5 every fourth row 1.650%; probe only
 29_grid_pitch,23d0c67,2026-12-24,signoff,-0.039,-0.08,,0,0,1448152,62.4,"make signoff of branch grid-pitch from an empty build folder; SIGNOFF FAIL: 25 passed, failed ir (configuration's sources on the old pins), slack (WNS and TNS of func and bist slow, 2 of 26755 endpoints) and electrical (5 slew, 2 capacitance pins); DRC and LVS pass; ECO 5933 s with 24 routing shorts after its first func round; ir_bist VSS 1.625% and VDD 1.419% on the final layout (make checks)"
 30_macro_pitch,b764fd0,2026-12-24,cts,,,,,,,,"make signoff of b764fd0 from an empty build folder, stopped after the tree stage; ir_bist VSS 2.450% there at the logic strip's east end; grids rebuilt on that stage: 4604285's 1.529%"
-31_end_step,259e710,2026-12-24,running,,,,,,,,make signoff of 259e710 from an empty build folder; running at this commit
+31_end_step,259e710,2026-12-24,grt,0.051,0.00,-0.069,0,,1448436,62.4,make signoff of 259e710 from an empty build folder; WNS and hold after repair on the global routes; ir_bist VSS 1.620% and VDD 1.442% at the tree stage; in its detailed route at this commit

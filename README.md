@@ -20,14 +20,17 @@ last full builds each missed something:
   row. `make checks` passed ir_bist on its final layout at VSS 1.625% and VDD 1.419%. Its sign-off
   run printed SIGNOFF FAIL: 25 passed; failed: ir, slack, electrical. Slack: setup -0.039 ns at
   slow, 2 of 26,755 endpoints. Electrical: 5 pins over their slew limit, 2 over their capacitance
-  limit. IR: the configuration's source points were the old grid's pins (fixed in 259e710). Its
+  limit. IR: the configuration's source points were the old grid's pins (fixed in 259e710); with
+  run 29's own points given locally, `signoff run --only ir` passed at 6.938 mV (0.578%). Its
   ECO's first round left routing shorts over the east macros, where the closer pitch took
   TopMetal1 tracks from the signals that cross them, and two of its five rounds went on those.
 - Main (259e710) keeps the 40 um pitch over the rows, puts TopMetal1 back to 50 um over the macro
   columns (b764fd0), and pulls the strap next to each rail end inside the core to 15 um from the
   end strap (4604285), after run 30's tree stage read VSS 2.450% at the logic strip's east end.
-  On run 30's tree stage that grid reads VSS 1.529%. Run 31, its `make signoff` from an empty
-  build folder, was running when this commit was made and has no figures here.
+  On run 30's tree stage that grid reads VSS 1.529%, and on its own build, run 31 (`make signoff`
+  of 259e710 from an empty build folder), VSS 1.620% and VDD 1.442% at the tree stage. Its global
+  route had no overflow, setup +0.051 ns and hold -0.069 ns after repair. Run 31 was in its
+  detailed route when this commit was made.
 
 Figures below come from run 26 unless a row names another run. Its sign-off run and
 `runs/signoff.csv` come from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with 5d919fb's
@@ -50,7 +53,7 @@ Release 1.0 has not been made: `signoff run --release` admits nothing open.
     at 1.625%).
   - utilization: 51.48% starting utilization against 53 +/- 1%, on the outline held since RTL
     freeze (design review D19).
-  - sift_fe:ir, sift_fe:slack and sift_fe:electrical: run 29's misses, above.
+  - sift_fe:slack and sift_fe:electrical: run 29's misses, above.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -76,7 +79,7 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Global route | no overflow | 0 overflow; after repair on the routes setup -0.043 ns, hold +0.050 ns (run 26: -0.009 ns and -0.211 ns, the hold left to the ECO's hold rounds) | run 29; run 26 |
 | Detailed routing | no violations | run 26: 0 violations (5,660 s), finishing stage clean after 3 rounds, 0 after every ECO round; run 29: 9 after 21 passes (3,584 s), 0 after the finishing stage, 24 after its ECO's first func round and 0 after the later rounds | run 26; run 29 |
 | Hold buffers | under 10% of cell area | 1.0% hold cells after the ECO; hold share 2.17% on the final layout (hold and other delay cells) | run 26, `make checks` |
-| Static IR on BIST activity | 2% per rail | VSS 1.625%, VDD 1.419% on run 29's final layout (23d0c67's grid); 4604285's grid read VSS 1.529% on run 30's tree stage, no final layout yet; run 26's final layout with 050bd04's grid: VSS 2.092% (miss) | run 29 `make checks`; run 26 |
+| Static IR on BIST activity | 2% per rail | VSS 1.625%, VDD 1.419% on run 29's final layout (23d0c67's grid); 4604285's grid read VSS 1.620% at run 31's tree stage, no final layout yet; run 26's final layout with 050bd04's grid: VSS 2.092% (miss) | run 29 `make checks`; run 26 |
 | Routed setup and hold, every mode, slow, typical and fast | met | run 26: slack 84 of 84 at sign-off, setup_slack_ns +0.010, hold_slack_ns +0.017; run 29: 82 of 84, setup -0.039 ns at slow in func and bist (miss) | run 26; run 29 |
 | Port register skew, clk | within 0.5 ns of the mean at every corner | 0.454 ns at slow, 0.305 ns typical, 0.223 ns fast at sign-off (`clock_offset`: 0.404 ns) | run 26 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | 28 groups pass at sign-off, among them slack, electrical (37 of 37), clocks, corners, DRC, LVS, antenna, power (102.7 mW), IR and gatesim (24 of 24); record failed only on its stale pending row, now removed | run 26 (`make signoff SIGNOFF_FLAGS=--record` at b2e8fb0) |
@@ -99,9 +102,10 @@ command, which CI runs through `.ci/run`, is:
 load, against the 40 s target), coverage and mutants, 16 model tests with 3 listed misses, the
 floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s, and in
 rehearsals (clean clone, empty HOME, exit 0) at 6564869, at 2761ced in 14 minutes on a quiet
-machine, and at 23d0c67, the grid change, in 30 minutes at the lowest priority beside run 29's
-detailed route (its floorplan check passed on the new grid). The commits since 23d0c67 change
-documents, run records and `signoff/pending`. The ECO's change (ebafb0c) is not run by CI.
+machine, at 23d0c67, the grid change, in 30 minutes at the lowest priority beside run 29's
+detailed route, and at 259e710, main's grid, in 15 minutes beside run 31 (the floorplan check
+passed on each grid). The commits since 259e710 change documents, run records and
+`signoff/pending`. The ECO's change (ebafb0c) is not run by CI.
 
 | Target | What it does |
 |---|---|
