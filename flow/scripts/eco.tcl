@@ -23,7 +23,7 @@ if {![info exists ::env(ECO_STEP)]} {
         exec openroad -no_splash -no_init -threads [sta::thread_count] -exit [info script] >@ stdout 2>@ stderr
     }
     set current $back_dir/10_finish.odb
-    file delete {*}[glob -nocomplain $eco_dir/*.clean]
+    file delete {*}[glob -nocomplain $eco_dir/*.clean $eco_dir/*.drvs]
     # Func goes last: run 14's ECO, func first, met func setup at -0.122 ns on its own estimate, and sign-off of the
     # final layout read -0.911 ns (u_bist.cmp_index to the macros' fail_addr registers, 83 endpoints) after the
     # capture and shift rounds and their extraction. The last repair is now the one on the hardest target.
@@ -50,6 +50,14 @@ if {![info exists ::env(ECO_STEP)]} {
     }
     if {![file exists $current.clean]} {
         puts "sift_fe: the last func round ($current) still repaired; its result is not checked by a further round"
+    }
+    if {[file exists $current.drvs]} {
+        set drvs_file [open $current.drvs]
+        set route_violations [string trim [read $drvs_file]]
+        close $drvs_file
+        if {$route_violations != 0} {
+            puts "sift_fe: the last func round ($current) left $route_violations routing violations"
+        }
     }
     run_step ECO_STEP write ECO_INPUT $current
     exit
@@ -145,14 +153,127 @@ puts "sift_fe: routed $mode mode: $wide_clocks clock nets over the fanout limit"
 # Pass a clean layout on untouched
 # Slew, capacitance and clock fanout are the same netlist's in every mode and are repaired in func alone.
 set electrical_clean [expr {$slew_violations == 0 && $cap_violations == 0 && $wide_clocks == 0}]
-if {$setup >= 0 && $hold >= 0 && ($electrical_clean || $mode ne "func") && !$port_clocks} {
+# A layout that the last routing call left with violations is routed again, whatever its timing
+# Each repair round's routing call ends after pass 20; in run 29's ECO the first func round left 24 shorts, which
+# the next round's routing mended. A round that needs no repair would pass such a layout on as it is.
+set route_violations 0
+if {[file exists $input.drvs]} {
+    set route_violations [string trim [read [set drvs_file [open $input.drvs]]]]
+    close $drvs_file
+}
+puts "sift_fe: routed $mode mode: $route_violations routing violations left by the routing call that wrote the input"
+if {$setup >= 0 && $hold >= 0 && ($electrical_clean || $mode ne "func") && !$port_clocks && $route_violations == 0} {
     puts "sift_fe: $mode mode needs no repair"
     file copy -force $input $output
     close [open $output.clean w]
+    set drvs_file [open $output.drvs w]
+    puts $drvs_file 0
+    close $drvs_file
     exit
 }
 
+# Put a buffer after the driver of a net, beside it, and return the buffer
+proc insert_driver_buffer {name buffer} {
+    set block [ord::get_db_block]
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+    set load [lindex [get_pins -of_objects [get_nets $name] -filter "direction==input"] 0]
+    # The name stems are given: without them this OpenROAD version stops on signal 11 in dbBlock::makeNewInstName.
+    # The database makes each name unique by a number after the stem.
+    insert_buffer -net $name -buffer_cell $buffer -buffer_name eco_drive_buf_ -net_name eco_drive_net_
+    set new [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $new]]]
+    if {$inst eq "NULL" || [get_full_name $new] eq [get_full_name $driver]} {
+        error "sift_fe: insert_buffer put no buffer between [get_full_name $driver] and [get_full_name $load]"
+    }
+    return $inst
+}
+
+# Buffer each net whose driver the extraction still puts over a limit after sizing
+# A driver with no stronger variant that it may take stays over its limit. Run 29's sign-off found
+# u_keypoint.u_grad_ring.pair_q[34] and u_bist.cmp_kind[0] (sg13g2_sdfrbpq_2, whose Liberty limit is 600 fF) at 678.5
+# and 659.7 fF, and five pins over their slew limit behind _71093_ (sg13g2_o21ai_1) and u_ring_mem_1/_1463_
+# (sg13g2_nand2_2); repair_design, which plans on the placement estimate, saw these nets within their limits, and
+# rounds 4 and 5 of that ECO left all four. The driver now drives a buffer beside it, and the buffer the net.
+proc buffer_overloaded_drivers {buffer} {
+    utl::redirectStringBegin
+    report_check_types -max_capacitance -max_slew -violators
+    set log [utl::redirectStringEnd]
+    set nets [dict create]
+    foreach line [split $log \n] {
+        if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+    }
+    set block [ord::get_db_block]
+    set inserted {}
+    dict for {name found} $nets {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "sift_fe: $name has no single driving cell pin; not buffered"
+            continue
+        }
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        set inst [insert_driver_buffer $name $buffer]
+        lappend inserted $inst
+        puts "sift_fe: [get_full_name $driver] ([get_property [get_cells $cell] ref_name]) drives $name over a limit; [$inst getName] ([[$inst getMaster] getName]) at [$inst getLocation] now drives its loads"
+    }
+    return $inserted
+}
+
+# Speed up each slow driver on a path that misses setup
+# repair_timing here sizes and swaps pins but does not buffer (see below), and it stops once the estimate meets
+# setup, which the next extraction did not bear out in run 29's ECO: its func rounds put
+# u_datapath.u_vfilter.deriv_high_q[11] and u_datapath.u_extremum.pick[1] at -0.039 to -0.122 ns on one extraction
+# after another, repaired each time by pin swaps on the estimate. On the first path _54997_ (sg13g2_o21ai_1, with no
+# stronger variant) drives 121 fF at a 1.82 ns slew and its load takes 0.82 ns on that slew; on the second, two
+# sg13g2_buf_2 drive 240 and 195 fF at 0.77 and 0.62 ns. A driver on such a path whose output slew at slow is over
+# slew_floor (ns) is sized up to the strongest variant that it may take, at most four times its strength, or, with
+# none, drives a buffer beside it that drives the net.
+proc speed_up_slow_path_drivers {buffer slew_floor} {
+    global dont_use_cells
+    utl::redirectStringBegin
+    report_checks -scenes slow -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0 \
+        -fields {slew} -format full -digits 3
+    set log [utl::redirectStringEnd]
+    set drivers [dict create]
+    foreach line [split $log \n] {
+        if {![regexp {^\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+/\S+)\s+\((\S+)\)$} $line -> slew name master]} continue
+        if {$slew <= $slew_floor} continue
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "output"} continue
+        dict set drivers $name [list $master $slew]
+    }
+    set sized 0
+    set buffered {}
+    dict for {name found} $drivers {
+        lassign $found master slew
+        set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+        set stronger ""
+        if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> base strength]} {
+            foreach candidate [list [expr {$strength * 4}] [expr {$strength * 2}]] {
+                if {"${base}_$candidate" ni $dont_use_cells && [llength [get_lib_cells -quiet */${base}_$candidate]]} {
+                    set stronger ${base}_$candidate
+                    break
+                }
+            }
+        }
+        if {$stronger ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+            incr sized
+            puts "sift_fe: $name ($master) at $slew ns on a path that misses setup; now $stronger"
+        } else {
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            set inst [insert_driver_buffer $net $buffer]
+            lappend buffered $inst
+            puts "sift_fe: $name ($master) at $slew ns on a path that misses setup; [$inst getName] ([[$inst getMaster] getName]) now drives $net's loads"
+        }
+    }
+    puts "sift_fe: [dict size $drivers] slow drivers on paths that miss setup: $sized sized up, [llength $buffered] buffered"
+}
+
 # Note each cell's master and place, and each net's pins
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {$iterm getId}]
+}
 set block [ord::get_db_block]
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -161,7 +282,7 @@ foreach inst [$block getInsts] {
 set nets [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    dict set nets [$net getName] [net_pins $net]
 }
 
 # Repair with only new and resized cells free to move
@@ -201,12 +322,14 @@ if {$mode eq "func" && ($slew_violations > 0 || $cap_violations > 0)} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     size_overloaded_drivers
+    set buffered [buffer_overloaded_drivers sg13g2_buf_8]
     set sized_first {}
     foreach inst [$block getInsts] {
         if {[dict exists $masters_before [$inst getName]] && [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
             lappend sized_first $inst
         }
     }
+    lappend sized_first {*}$buffered
     # Their masters are put back after repair_design rather than held with dont_touch: in run 26's first func round
     # repair_design stopped on RSZ-3006 when it came to buffer ring_req_wdata[158] ahead of its loads, one of which,
     # place22614/A, was such a driver held with dont_touch (ODB-1211).
@@ -228,6 +351,9 @@ if {$mode eq "func" && ($slew_violations > 0 || $cap_violations > 0)} {
     puts "sift_fe: [llength $sized_first] drivers sized on the extraction were kept from repair_design ($restored resized by it and put back)"
     size_overloaded_drivers
     puts "sift_fe: repaired $mode mode: [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their capacitance limit"
+}
+if {$mode eq "func" && $setup < 0} {
+    speed_up_slow_path_drivers sg13g2_buf_8 0.6
 }
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering
@@ -253,10 +379,11 @@ foreach entry $locked {
 
 # Drop the wires of every net whose pins changed or moved
 set touched 0
+set changed_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
@@ -267,12 +394,18 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+    if {$changed} {
+        incr changed_nets
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
     }
 }
-puts "sift_fe: $touched nets lose their wires for rerouting"
+# Run 29's ECO round 4 swapped pins on 3 cells and printed "0 nets lose their wires"; its databases before and after
+# show the swapped nets on other pin ids, so this test found them changed and they had no wire left to drop. Both
+# counts are printed.
+puts "sift_fe: $changed_nets nets changed; $touched of them lose their wires here for rerouting, the others had none"
 global_route -end_incremental -congestion_report_file $back_reports/eco_${mode}_congestion.rpt
 
 # Fill, route the changes, then protect them from antennas
@@ -331,5 +464,9 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
 }
 global_connect
 require_supplies
-puts "sift_fe: [detailed_route_num_drvs] routing violations after the $mode repair"
+set route_violations [detailed_route_num_drvs]
+puts "sift_fe: $route_violations routing violations after the $mode repair"
 save_stage $output
+set drvs_file [open $output.drvs w]
+puts $drvs_file $route_violations
+close $drvs_file
