@@ -404,8 +404,8 @@ Implementation findings
        b764fd0 keeps 50 um over the macro columns (VSS 1.629% on run 29's tree stage), and on
        its own build (run 30) the VSS rails 15 um past their last strap at the logic strip's end
        read 2.450% at the tree stage. 4604285 puts the other net's strap 15 um from each end
-       strap: 1.529% on run 30's tree stage. Open until ir_bist passes on a final layout of
-       main's grid (pending row ir_bist)
+       strap: 1.529% on run 30's tree stage. Run 31, main's grid built from an empty build
+       folder: ir_bist passed on its final layout at VSS 1.719% and VDD 1.583%. Closed
    * - D19
      - The starting utilization on run 20's placement is 51.49% against the specification's
        53%, outside the project's 1-point tolerance. The outline was derived at RTL freeze, and
@@ -416,6 +416,24 @@ Implementation findings
      - make checks on run 20 and run 26 (51.49% both). The floorplan check of CI counts the cells at global placement
        with their buffers (54.7% at 6dd2f97) and passes; the two checks measure different
        figures. Open (pending row utilization)
+   * - D20
+     - Run 29's sign-off failed 5 slew and 2 capacitance pins and setup at 2 endpoints (-0.039 ns)
+       that its ECO's last two rounds had seen and left. The 4 drivers over a limit had no
+       stronger variant that the flow may use (two ``sg13g2_sdfrbpq_2``, a ``sg13g2_o21ai_1``, a
+       ``sg13g2_nand2_2``), and ``repair_design`` saw their nets within the limits on the
+       placement estimate. ``repair_timing``, which does not buffer in the ECO, met setup on the
+       estimate by pin swaps that each extraction took back; the worst path had an
+       ``sg13g2_o21ai_1`` driving 121 fF at a 1.82 ns slew.
+     - medium
+     - 562d35c: a driver that the extraction keeps over a limit after sizing drives a
+       ``sg13g2_buf_8`` beside it; in func, each driver over 0.6 ns of slew on a path that misses
+       setup is sized up or, with no stronger variant, buffered, before ``repair_timing``; a
+       layout left with routing violations is routed again.
+     - Run 32, on run 29's round-4 layout: the next extraction read 0 pins over a limit, setup
+       +0.018 ns and hold +0.028 ns, and the round after found nothing to repair. Run 31's ECO (main's grid, from an empty build
+       folder) sized 5 and buffered 5 slow drivers in its first func round, and its fifth
+       round found nothing to repair; its sign-off run passed every slack and electrical item
+       but the stale pending rows (setup +0.0296 ns, hold +0.000368 ns). Closed
 
 Review of the changed clocking and kernels
 ------------------------------------------

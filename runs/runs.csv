@@ -88,4 +88,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 28_grid_probes,2761ced,2026-12-24,ir,,,,,,,,main rebuilt through the global route (printed lines as run 26); grids rebuilt on its tree stage and ir_bist run on each: 050bd04 VSS 1.992%; b08a439 1.87%; 40 um pitch with a strap centred on every rail end and Metal5 every fourth row 1.650%; probe only
 29_grid_pitch,23d0c67,2026-12-24,signoff,-0.039,-0.08,,0,0,1448152,62.4,"make signoff of branch grid-pitch from an empty build folder; SIGNOFF FAIL: 25 passed, failed ir (configuration's sources on the old pins), slack (WNS and TNS of func and bist slow, 2 of 26755 endpoints) and electrical (5 slew, 2 capacitance pins); DRC and LVS pass; ECO 5933 s with 24 routing shorts after its first func round; ir_bist VSS 1.625% and VDD 1.419% on the final layout (make checks)"
 30_macro_pitch,b764fd0,2026-12-24,cts,,,,,,,,"make signoff of b764fd0 from an empty build folder, stopped after the tree stage; ir_bist VSS 2.450% there at the logic strip's east end; grids rebuilt on that stage: 4604285's 1.529%"
-31_end_step,259e710,2026-12-24,grt,0.051,0.00,-0.069,0,,1448436,62.4,make signoff of 259e710 from an empty build folder; WNS and hold after repair on the global routes; ir_bist VSS 1.620% and VDD 1.442% at the tree stage; in its detailed route at this commit
+31_end_step,562d35c,2026-12-24,signoff,0.030,0.00,0.000,0,0,1459093,62.9,"make signoff of 259e710 from an empty build folder, resumed from its global route at 562d35c (ECO change; content stamps kept the earlier stages); detailed route 12 violations (7333 s), finishing stage 0; ECO 3951 s, 5 func rounds, the last finding nothing to repair; sign-off (--record): 26 passed, slack and electrical failed only on their stale pending rows; WNS and hold are sign-off setup_slack_ns 0.0296 and hold_slack_ns 0.000368; make checks: ir_bist VSS 1.719% and VDD 1.583% pass, utilization 51.49% misses, the others pass"
+32_eco_drivers,562d35c,2026-12-24,eco,0.018,0.00,0.028,,0,,,"ECO repair steps on run 29's round-4 layout (11_func_4.odb), probe only: drivers over a limit buffered, 5 slew and 2 capacitance pins to 0; with slow drivers on failing paths sized or buffered, setup -0.039 to +0.018 ns on the next extraction; a 0.1 ns setup margin alone read -0.047 ns"

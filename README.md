@@ -7,53 +7,37 @@ AXI4-Stream port. Four octaves share one datapath by time division, with fourtee
 and no frame store. An APB3 port holds the configuration and status, and an IEEE 1149.1 TAP starts
 the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz core clock.
 
-<img src="runs/26_final.png" width="240" alt="sift_fe final layout, run 26">
+<img src="runs/31_final.png" width="240" alt="sift_fe final layout, run 31">
 
-**Status: not signed off.** No layout of the current commit has been built to the end. The two
-last full builds each missed something:
+**Status: not signed off.** Run 31 built main's grid from an empty build folder to GDS, with the
+ECO of 562d35c (runs/32_eco_drivers.rst). Its sign-off run printed SIGNOFF FAIL: 26 passed;
+failed: slack, electrical. Both failed only on their pending rows (run 29's misses), which the
+rule fails once nothing under them fails; every slack and electrical item passed. Those rows and
+ir_bist's are removed in this commit, and the sign-off run has not been repeated without them,
+so no run has printed SIGNOFF PASS on this layout. Starting utilization stays pending.
 
-- Run 26 (`make signoff` of 5d919fb from an empty build folder, runs/26_clean_rebuild.rst) passed
-  the sign-off command (SIGNOFF PASS in a second run at 5f69021, record compared) but missed
-  static IR under BIST (VSS 2.092% against 2%) and starting utilization.
-- Run 29 (`make signoff` of 23d0c67, runs/28_grid_pitch.rst) built a new power grid: TopMetal1
-  straps at a 40 um pitch with one centred on every rail end, and Metal5 straps in every fourth
-  row. `make checks` passed ir_bist on its final layout at VSS 1.625% and VDD 1.419%. Its sign-off
-  run printed SIGNOFF FAIL: 25 passed; failed: ir, slack, electrical. Slack: setup -0.039 ns at
-  slow, 2 of 26,755 endpoints. Electrical: 5 pins over their slew limit, 2 over their capacitance
-  limit. IR: the configuration's source points were the old grid's pins (fixed in 259e710); with
-  run 29's own points given locally, `signoff run --only ir` passed at 6.938 mV (0.578%). Its
-  ECO's first round left routing shorts over the east macros, where the closer pitch took
-  TopMetal1 tracks from the signals that cross them, and two of its five rounds went on those.
-- Main (259e710) keeps the 40 um pitch over the rows, puts TopMetal1 back to 50 um over the macro
-  columns (b764fd0), and pulls the strap next to each rail end inside the core to 15 um from the
-  end strap (4604285), after run 30's tree stage read VSS 2.450% at the logic strip's east end.
-  On run 30's tree stage that grid reads VSS 1.529%, and on its own build, run 31 (`make signoff`
-  of 259e710 from an empty build folder), VSS 1.620% and VDD 1.442% at the tree stage. Its global
-  route had no overflow, setup +0.051 ns and hold -0.069 ns after repair. Run 31 was in its
-  detailed route when this commit was made.
+- Run 31 (`make signoff` of 259e710 from an empty build folder, resumed at 562d35c from its
+  global route; the content stamps kept the earlier stages): detailed route 12 violations, the
+  finishing stage 0, ECO five func rounds, the last finding nothing to repair. Sign-off:
+  setup_slack_ns +0.0296, hold_slack_ns +0.000368, power 103.61 mW, DRC, LVS, antenna, IR,
+  gatesim 24 of 24, clocks 44 of 44, mutants pass; `runs/signoff.csv` comes from this run
+  (`--record`, at 562d35c). `make checks` on run 31: ir_bist (VSS 1.719%, VDD 1.583%),
+  scan_sim, xprop_sim, scan_chains, hold_share (2.12%), clock_offset (1.841 ns slow, 0.805 ns
+  fast), pin_table and port_timing pass; utilization misses (51.49%).
+- 562d35c: the ECO buffers a driver that the extraction keeps over a limit, and sizes up or
+  buffers each driver over 0.6 ns of slew on a path that misses setup (design review D20). Run
+  32 tried it on run 29's round-4 layout: 0 pins over a limit and setup +0.018 ns on the next
+  extraction, where run 29 signed off at -0.039 ns with 7 electrical misses.
+- Earlier full builds: run 26 (5d919fb) passed the sign-off command (SIGNOFF PASS at 5f69021)
+  but missed ir_bist (VSS 2.092%); run 29 (23d0c67) passed ir_bist (1.625%) and failed slack
+  (-0.039 ns) and electrical (runs/28_grid_pitch.rst).
+- Open item in `signoff/pending`: utilization, 51.49% starting utilization against 53 +/- 1%,
+  on the outline held since RTL freeze (design review D19).
 
-Figures below come from run 26 unless a row names another run. Its sign-off run and
-`runs/signoff.csv` come from `make signoff SIGNOFF_FLAGS=--record` at b2e8fb0, with 5d919fb's
-stages. Issue 10 (closure) and issue 11 (hand-off views, documents and release 1.0) stay open.
-Release 1.0 has not been made: `signoff run --release` admits nothing open.
-
-- Run 26's sign-off run passed 28 groups (slack 84 of 84, electrical 37 of 37, clocks with clk
-  port skew 0.454 ns against 0.5, DRC, LVS, antenna, IR on the workload, gatesim 24 of 24,
-  mutants 28 of 30) and failed only on a stale pending row; the second run printed SIGNOFF PASS:
-  29 passed; not applicable: lock, frozen, rebuilt, levels, faults (no locked limits beside the
-  clone; nothing listed). `make checks` on run 26: scan_sim, xprop_sim, hold_share (2.17%),
-  scan_chains, clock_offset, pin_table and port_timing pass; ir_bist and utilization miss.
-- Run 29's sign-off run passed design, size, structure, equiv, placement, grid, antenna,
-  crossings, bench, parasitics, corners, coverage, macros, LVS, clocks, constrained, exceptions,
-  sdc, power, routing, gatesim (24 of 24), rtl, mutants, DRC and goals. Its `make checks`:
-  ir_bist, scan_sim, xprop_sim, hold_share (1.58%), scan_chains, clock_offset (macro clock lead at
-  least 1.789 ns slow, 0.742 ns fast), pin_table and port_timing pass; utilization misses (51.48%).
-- Open items in `signoff/pending`:
-  - ir_bist: not yet measured on a final layout of 4604285's grid (run 29's 23d0c67 grid passed
-    at 1.625%).
-  - utilization: 51.48% starting utilization against 53 +/- 1%, on the outline held since RTL
-    freeze (design review D19).
-  - sift_fe:slack and sift_fe:electrical: run 29's misses, above.
+Issue 10 (closure) stays open for a sign-off run that prints SIGNOFF PASS and for utilization.
+Issue 11 (hand-off views, documents and release 1.0) stays open: the views were built by run
+31's `make signoff`, but the integration notes and test description were not regenerated from
+its layout in this commit, and release 1.0 has not been made.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
 
@@ -79,8 +63,8 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Global route | no overflow | 0 overflow; after repair on the routes setup -0.043 ns, hold +0.050 ns (run 26: -0.009 ns and -0.211 ns, the hold left to the ECO's hold rounds) | run 29; run 26 |
 | Detailed routing | no violations | run 26: 0 violations (5,660 s), finishing stage clean after 3 rounds, 0 after every ECO round; run 29: 9 after 21 passes (3,584 s), 0 after the finishing stage, 24 after its ECO's first func round and 0 after the later rounds | run 26; run 29 |
 | Hold buffers | under 10% of cell area | 1.0% hold cells after the ECO; hold share 2.17% on the final layout (hold and other delay cells) | run 26, `make checks` |
-| Static IR on BIST activity | 2% per rail | VSS 1.625%, VDD 1.419% on run 29's final layout (23d0c67's grid); 4604285's grid read VSS 1.620% at run 31's tree stage, no final layout yet; run 26's final layout with 050bd04's grid: VSS 2.092% (miss) | run 29 `make checks`; run 26 |
-| Routed setup and hold, every mode, slow, typical and fast | met | run 26: slack 84 of 84 at sign-off, setup_slack_ns +0.010, hold_slack_ns +0.017; run 29: 82 of 84, setup -0.039 ns at slow in func and bist (miss) | run 26; run 29 |
+| Static IR on BIST activity | 2% per rail | VSS 1.719%, VDD 1.583% on run 31's final layout (main's grid, 4604285); run 29 (23d0c67's grid) 1.625%; run 26 (050bd04's grid) VSS 2.092% (miss) | run 31 `make checks`; run 29; run 26 |
+| Routed setup and hold, every mode, slow, typical and fast | met | run 31: every slack item passes at sign-off, setup_slack_ns +0.0296, hold_slack_ns +0.000368 (the slack group failed only on its stale pending row); run 29: setup -0.039 ns (miss) | run 31 at 562d35c; run 29 |
 | Port register skew, clk | within 0.5 ns of the mean at every corner | 0.454 ns at slow, 0.305 ns typical, 0.223 ns fast at sign-off (`clock_offset`: 0.404 ns) | run 26 |
 | Every mode at both corners, DRC, LVS, power and IR on the workload | clean | 28 groups pass at sign-off, among them slack, electrical (37 of 37), clocks, corners, DRC, LVS, antenna, power (102.7 mW), IR and gatesim (24 of 24); record failed only on its stale pending row, now removed | run 26 (`make signoff SIGNOFF_FLAGS=--record` at b2e8fb0) |
 | Hand-off views | LEF, netlists, SPEF, Liberty and SDC per mode and corner | built by `make signoff` on run 26's final layout; `make port_timing` passes in every mode and corner (within 0.050 ns of the layout), `make port_timing-bad` fails as it should, `make pin_table` passes | run 26 |
@@ -104,8 +88,9 @@ floorplan check and the early constraint checks. CI passed again at 18e599f, in 
 rehearsals (clean clone, empty HOME, exit 0) at 6564869, at 2761ced in 14 minutes on a quiet
 machine, at 23d0c67, the grid change, in 30 minutes at the lowest priority beside run 29's
 detailed route, and at 259e710, main's grid, in 15 minutes beside run 31 (the floorplan check
-passed on each grid). The commits since 259e710 change documents, run records and
-`signoff/pending`. The ECO's change (ebafb0c) is not run by CI.
+passed on each grid). A rehearsal at 562d35c, the ECO change, passed
+in 14 minutes beside run 31's finishing stage; the commits after it change documents, run
+records, `runs/signoff.csv` and `signoff/pending`. CI does not run the ECO.
 
 | Target | What it does |
 |---|---|
