@@ -7,11 +7,10 @@ records on an AXI4-Stream output and is configured over APB3. This guide tells y
 needs from the chip around it and what the hand-off views contain. The ports and registers are
 described in *SIFT front end interface*, the scan and BIST procedures in *Test description*.
 
-Figures marked *run 26* were measured on the final layout of run 26 (``make signoff`` of commit
-5d919fb, run record *Clean rebuild of main from an empty build folder*). The supply pins are
-those of main's grid (4604285), which moved them, from the grid stage of run 31 (run record *Power
-grid at a 40 um pitch with denser Metal5*). The other figures wait for a final layout of that
-grid.
+Figures marked *run 31* were measured on the final layout of run 31 (``make signoff`` of main's
+grid, 4604285, with the ECO of 562d35c; run record *ECO repairs of slow and
+overloaded drivers*), from its hand-off views, its ``make checks`` and its sign-off
+run.
 Every other figure is a requirement of *SIFT front end specification*.
 
 Outline and orientation
@@ -49,7 +48,7 @@ Pins
      - Layer
      - Pins
      - Order
-     - Pitch (run 26)
+     - Pitch (run 31)
    * - West
      - Metal3
      - 184
@@ -109,19 +108,19 @@ crossing inside the block is synchronized, so the chip needs no timing relation 
    * - Clock
      - func and bist
      - shift and capture
-     - Pin capacitance, slow (run 26)
+     - Pin capacitance, slow (run 31)
    * - clk
      - 9.26 ns (108 MHz)
      - 40 ns
-     - 0.500 pF
+     - 0.552 pF
    * - pclk
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.053 pF
+     - 0.068 pF
    * - tck
      - 50 ns (20 MHz)
      - 40 ns
-     - 0.050 pF
+     - 0.056 pF
 
 Each clock's source must provide:
 
@@ -145,22 +144,22 @@ hold as their clock tree paths.
      - Mean, fast
      - Range, fast
    * - clk
-     - 3.54 ns
-     - 1.59 to 4.19 ns
-     - 1.62 ns
-     - 0.77 to 1.99 ns
+     - 3.64 ns
+     - 1.64 to 4.39 ns
+     - 1.67 ns
+     - 0.81 to 2.10 ns
    * - pclk
-     - 3.42 ns
-     - 3.29 to 3.61 ns
-     - 1.43 ns
-     - 1.36 to 1.50 ns
+     - 3.49 ns
+     - 3.36 to 3.68 ns
+     - 1.45 ns
+     - 1.38 to 1.53 ns
    * - tck
      - 4.07 ns
-     - 3.97 to 4.40 ns
-     - 1.79 ns
-     - 1.75 to 1.91 ns
+     - 3.98 to 4.40 ns
+     - 1.80 ns
+     - 1.76 to 1.91 ns
 
-These are run 26 figures from the views, the same in all four modes, the mean written into each hand-off SDC and the range
+These are run 31 figures from the views, the same in all four modes, the mean written into each hand-off SDC and the range
 taken from the Liberty views' clock tree paths. The clk range is wide because the SRAM macros'
 clock pins take the clock ahead of the register leaves by design, at least 1.0 ns at the slow
 corner and 0.5 ns at the fast corner, which gives the macros' read path more time and covers their
@@ -321,10 +320,9 @@ input arcs lack. The 0.05 ns covers the view's table interpolation and the port 
 view lumps into a pin capacitance. Ports held by case analysis and the two bounded resets are left
 out.
 
-On run 26's final layout (``make checks`` in its ``make signoff``) every mode passed at both
+On run 31's final layout (``make checks`` in its ``make signoff``) every mode passed at both
 corners, with 408 port checks each. The figures are the view's slack less the layout's with
-derates, over all compared ports. They were the same in all four modes, apart from shift's output
-hold at slow (-0.002 to +0.002 ns).
+derates, over all compared ports. They were the same in all four modes.
 
 .. list-table::
    :header-rows: 1
@@ -336,24 +334,24 @@ hold at slow (-0.002 to +0.002 ns).
      - Output hold
      - Share of the derates on the layout, inputs
    * - slow
-     - +0.235 to +0.455 ns
-     - +0.172 to +0.318 ns
-     - -0.002 to +0.003 ns
+     - +0.231 to +0.442 ns
+     - +0.182 to +0.329 ns
+     - -0.002 to +0.002 ns
      - -0.002 to +0.001 ns
-     - up to 0.614 ns (setup) and 0.510 ns (hold)
+     - up to 0.607 ns (setup) and 0.529 ns (hold)
    * - fast
-     - +0.085 to +0.178 ns
-     - +0.085 to +0.131 ns
+     - +0.088 to +0.171 ns
+     - +0.087 to +0.138 ns
      - 0 to +0.001 ns
      - -0.001 to 0 ns
-     - up to 0.253 ns (setup) and 0.217 ns (hold)
+     - up to 0.249 ns (setup) and 0.226 ns (hold)
 
-The outputs agree to 3 ps. The inputs read better on the view by most of the derates' share,
+The outputs agree to 2 ps. The inputs read better on the view by most of the derates' share,
 because its setup and hold arcs carry no on-chip variation. Keep that margin on paths into the
-block (0.46 ns of setup and 0.32 ns of hold at slow, 0.18 ns and 0.13 ns at fast), or time them
+block (0.45 ns of setup and 0.33 ns of hold at slow, 0.18 ns and 0.14 ns at fast), or time them
 flat. A view of the wrong corner fails the check. With the fast func view against the slow layout
-(``make port_timing-bad`` on run 26's final layout), apb_pready read 11.337 ns of setup slack on
-the view against 8.435 ns on the layout, and apb_penable 2.111 ns of hold slack against 0.527 ns.
+(``make port_timing-bad`` on run 31's final layout), apb_pready read 11.383 ns of setup slack on
+the view against 8.433 ns on the layout, and apb_penable 2.158 ns of hold slack against 0.531 ns.
 
 What was not checked
 --------------------
@@ -368,8 +366,8 @@ What was not checked
   ``check_antennas`` on the chip can pass nets that break the rule in the merged GDS.
 * The GDS against the abstract, beyond the pin and obstruction checks above.
 * The insertion delays of the Clocks section against the sign-off command's own figure. Sign-off of
-  run 26 puts the mean clk arrival at its 300 port registers at 4.07 ns at slow (1.75 ns at fast),
-  where the hand-off SDC writes 3.54 ns (1.62 ns). ``make port_timing`` shows that each view with
+  run 31 puts the mean clk arrival at its 302 port registers at 4.20 ns at slow (1.81 ns at fast),
+  where the hand-off SDC writes 3.64 ns (1.67 ns). ``make port_timing`` shows that each view with
   its SDC gives the layout's port slacks within 0.05 ns, but how the views step forms its mean was
   not traced against the register set that sign-off averages.
 
@@ -381,7 +379,7 @@ west to east. Centres are in um from the block's origin.
 
 .. Pin table begin
 
-This table is generated by ``scripts/pin_table.py`` from the DEF of run 26's final layout.
+This table is generated by ``scripts/pin_table.py`` from the DEF of run 31's final layout.
 
 ==============  =========  =====  ======  ===============  =====
 Pin             Direction  Edge   Layer   Centre (um)      Order
