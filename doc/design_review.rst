@@ -413,9 +413,12 @@ Implementation findings
        cell area out.
      - low
      - None: the outline is held to the one declared at freeze, and fixes live inside it.
-     - make checks on run 20 and run 26 (51.49% both). The floorplan check of CI counts the cells at global placement
+     - make checks on run 20, run 26, run 31 and run 33 (51.49% each). The floorplan check of CI counts the cells at global placement
        with their buffers (54.7% at 6dd2f97) and passes; the two checks measure different
-       figures. Open (pending row utilization)
+       figures. Run 34 (probe) derived the outline again from run 31's measured cell area:
+       2070.24 x 3099.60 um, inside the held outline, reads 52.85%, and routed with 0 violations
+       (run record *Outline derived again from the measured cell area*). Open (pending row
+       utilization) while the outline is held
    * - D20
      - Run 29's sign-off failed 5 slew and 2 capacitance pins and setup at 2 endpoints (-0.039 ns)
        that its ECO's last two rounds had seen and left. The 4 drivers over a limit had no

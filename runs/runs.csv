@@ -90,3 +90,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 30_macro_pitch,b764fd0,2026-12-24,cts,,,,,,,,"make signoff of b764fd0 from an empty build folder, stopped after the tree stage; ir_bist VSS 2.450% there at the logic strip's east end; grids rebuilt on that stage: 4604285's 1.529%"
 31_end_step,562d35c,2026-12-24,signoff,0.030,0.00,0.000,0,0,1459093,62.9,"make signoff of 259e710 from an empty build folder, resumed from its global route at 562d35c (ECO change; content stamps kept the earlier stages); detailed route 12 violations (7333 s), finishing stage 0; ECO 3951 s, 5 func rounds, the last finding nothing to repair; sign-off (--record): 26 passed, slack and electrical failed only on their stale pending rows; WNS and hold are sign-off setup_slack_ns 0.0296 and hold_slack_ns 0.000368; make checks: ir_bist VSS 1.719% and VDD 1.583% pass, utilization 51.49% misses, the others pass"
 32_eco_drivers,562d35c,2026-12-24,eco,0.018,0.00,0.028,,0,,,"ECO repair steps on run 29's round-4 layout (11_func_4.odb), probe only: drivers over a limit buffered, 5 slew and 2 capacitance pins to 0; with slow drivers on failing paths sized or buffered, setup -0.039 to +0.018 ns on the next extraction; a 0.1 ns setup margin alone read -0.047 ns"
+33_clean_rebuild,29c48da,2026-12-24,signoff,0.030,0.00,0.000,0,0,1459093,62.9,"one make signoff of 29c48da from an empty build folder (14:59 to 20:21), committed thread counts; every sift_fe: line of the 17 stage logs, the final DEF, netlist and 19 view files the same as run 31's; detailed route 12 violations (8621 s), finishing stage 0 (2948 s); ECO 4054 s, 5 func rounds; SIGNOFF PASS, 28 passed (setup_slack_ns 0.0296, hold_slack_ns 0.000368, power 103.61 mW); make checks: all pass except utilization 51.49%"
+34_outline_53,29c48da,2026-12-24,eco,-0.591,-1.74,0.022,0,0,1469045,65.0,"probe: 29c48da with cell_area_plan 1211958 um2 (run 31's measured starting cell area), outline derived again: die 2070.24 x 3099.60 um; FLOW_THREADS=4 BACK_THREADS=4 beside run 33; starting utilization 52.85% (make utilization, PASS); global route 0 overflow, setup +0.057 ns after repair; ir_bist at the global route VSS 1.687%; detailed route 0 violations, finishing stage 0; stopped at 17:18 in its ECO's first func round (figures of that round's extraction) so that run 33 had the machine"
