@@ -110,7 +110,7 @@ Sign-off run (``make signoff SIGNOFF_FLAGS=--record`` at b2e8fb0, ``build/signof
    PASS  rtl           7 of 7      PASS  mutants       2 of 2     PASS  drc           3 of 3
    PASS  goals         3 of 3
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no locked limits beside the clone, so nothing was compared; the tool's wording shortened]
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    N/A   faults       no [[fault]] is listed for this run
