@@ -33,19 +33,27 @@ set east_column {u_grad_mem_0 u_grad_mem_1 u_grad_mem_2 u_grad_mem_3 u_grad_mem_
 # The die is 1.5 times as tall as it is wide, long side west. Its core holds the macros with their halos and the
 # measured cell area (scan flops included, before placement repair) at the target utilization beside them. The
 # macro stack stands on the south channel, what is left above it is the north strip, and what is left west of the
-# macros is the logic strip. The cell area is the starting cell area that the utilization check measured after the
-# BIST broadcast change (design review D5): 1,335,271 um2 placed, less 91,878 um2 of placement buffers.
-set cell_area_plan 1243393.0
+# macros is the logic strip.
+# The die is the outline declared at RTL freeze, derived from the starting cell area measured after the BIST
+# broadcast change (design review D5): 1,335,271 um2 placed, less 91,878 um2 of placement buffers. The RTL changes
+# after freeze (design review D7, D14 and D15) brought the starting cell area down to 1,211,958 um2 (run 31), so the
+# core is derived from that figure and the rest of the frozen outline is taken as a wider margin around the core.
+set freeze_cell_area 1243393.0
+set cell_area_plan 1211958.0
 set target_utilization 0.53
 set aspect_ratio 1.5
 set core_margin 10.08
 lassign $macro_size macro_width macro_height
 set macro_keepout [expr {14 * ($macro_width + 2 * $macro_halo) * ($macro_height + 2 * $macro_halo)}]
+set freeze_core_width [expr {sqrt(($freeze_cell_area / $target_utilization + $macro_keepout) / $aspect_ratio)}]
+set die_width [expr {ceil((2 * $core_margin + $freeze_core_width) / 0.48) * 0.48}]
+set die_height [expr {ceil((2 * ceil($core_margin / 3.78) * 3.78 + $aspect_ratio * $freeze_core_width) / 3.78) * 3.78}]
 set core_area [expr {$cell_area_plan / $target_utilization + $macro_keepout}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {$aspect_ratio * $core_width}]
-set die_width [expr {ceil((2 * $core_margin + $core_width) / 0.48) * 0.48}]
-set die_height [expr {ceil((2 * ceil($core_margin / 3.78) * 3.78 + $core_height) / 3.78) * 3.78}]
+set core_margin_x [expr {$core_margin + floor(($die_width - ceil((2 * $core_margin + $core_width) / 0.48) * 0.48) / 0.96) * 0.48}]
+set core_margin_y [expr {ceil($core_margin / 3.78) * 3.78
+    + floor(($die_height - ceil((2 * ceil($core_margin / 3.78) * 3.78 + $core_height) / 3.78) * 3.78) / 7.56 + 1e-6) * 3.78}]
 set logic_strip [expr {floor(($core_width - 2 * $macro_width - $column_channel - $east_gap) / 0.48) * 0.48}]
 
 # Floorplan: pins

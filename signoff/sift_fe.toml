@@ -11,13 +11,13 @@ gds = "build/back/final/sift_fe.gds"
 
 # Each rail is fed at its six TopMetal1 pins, three on the north edge and three on the south edge, where the
 # chip's TopMetal2 straps land. The points are the pins' centres, as the power grid stage prints them; they move
-# with the rows' ends and the strap pattern, which set the TopMetal1 straps, and with the die height. Run 29's
+# with the core's corners and the strap pattern, which set the TopMetal1 straps, and with the die height. Run 29's
 # sign-off stopped its IR check on points left from an earlier grid.
 [power]
-sources.VDD = [["TopMetal1", 365.16, 5.0], ["TopMetal1", 1045.12, 5.0], ["TopMetal1", 1757.65, 5.0],
-               ["TopMetal1", 365.16, 3109.72], ["TopMetal1", 1045.12, 3109.72], ["TopMetal1", 1757.65, 3109.72]]
-sources.VSS = [["TopMetal1", 345.71, 5.0], ["TopMetal1", 1020.13, 5.0], ["TopMetal1", 1732.48, 5.0],
-               ["TopMetal1", 345.71, 3109.72], ["TopMetal1", 1020.13, 3109.72], ["TopMetal1", 1732.48, 3109.72]]
+sources.VDD = [["TopMetal1", 340.33, 5.0], ["TopMetal1", 1015.33, 5.0], ["TopMetal1", 1727.68, 5.0],
+               ["TopMetal1", 340.33, 3109.72], ["TopMetal1", 1015.33, 3109.72], ["TopMetal1", 1727.68, 3109.72]]
+sources.VSS = [["TopMetal1", 360.36, 5.0], ["TopMetal1", 1040.33, 5.0], ["TopMetal1", 1752.86, 5.0],
+               ["TopMetal1", 360.36, 3109.72], ["TopMetal1", 1040.33, 3109.72], ["TopMetal1", 1752.86, 3109.72]]
 
 # The kit's Liberty; the flow platform's copy states A_DOUT's load limit in the wrong unit
 [[macro]]

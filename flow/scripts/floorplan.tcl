@@ -20,15 +20,17 @@ set cell_area [report_cell_count floorplan]
 require_constrained
 
 # Outline
-# The core corners sit on the site grid (0.48 um by 3.78 um) counted from the die origin.
+# The core corners sit on the site grid (0.48 um by 3.78 um) counted from the die origin. The small term keeps a
+# quotient that is a whole number in decimal from rounding down a row.
 set site_width 0.48
 set row_height 3.78
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
-set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $core_y0) / $row_height) * $row_height}]
-puts [format "sift_fe: die %.2f by %.2f um for %.0f um2 of cells at %.0f%%" \
-    $die_width $die_height $cell_area_plan [expr {100 * $target_utilization}]]
+set core_x0 [expr {ceil($core_margin_x / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin_y / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + floor(($die_width - 2 * $core_x0) / $site_width + 1e-6) * $site_width}]
+set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $core_y0) / $row_height + 1e-6) * $row_height}]
+puts [format "sift_fe: die %.2f by %.2f um, core %.2f by %.2f um for %.0f um2 of cells at %.0f%%" \
+    $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $cell_area_plan \
+    [expr {100 * $target_utilization}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
