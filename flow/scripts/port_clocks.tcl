@@ -274,3 +274,113 @@ proc report_port_register_spread {stage clock} {
             $stage $clock $corner $low $high $count]
     }
 }
+
+# Driver pin of a net, or "" where it has none
+proc port_clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Move the leaf buffers of late port registers that found no partner one stage up their clock tree
+# On run 35's finishing-stage extraction, 51 of clk's 301 port registers stood at +0.45 to +0.507 ns, the pixel
+# input's in the north-west corner, where every plain leaf within reach was as late. Their leaves hang from a level-7
+# buffer through a repair buffer on the long wire and a buffer that pulls the leaves to their registers, about
+# 0.2 ns a stage. A leaf buffer whose input net is driven by a plain buffer takes that buffer's input net instead,
+# while the net keeps within the fanout limit, so the leaf loses one stage and stays behind its own clock gate.
+# A buffer left with no load is removed. Leaves that hold a port register ahead of the mean are left alone.
+proc lift_late_port_leaves {clock report} {
+    global port_clock_window cts_cluster_size
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set means [dict create slow [mean_clock_arrival $clock slow] fast [mean_clock_arrival $clock fast]]
+    set leaves [dict create]
+    set early [dict create]
+    foreach name [dict keys [port_path_registers]] {
+        set iterm [[$block findInst $name] findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set clocks [lmap c [get_property [port_clock_sta_pin $iterm] clocks] {get_full_name $c}]
+        if {$clock ni $clocks} continue
+        set offsets [port_clock_offsets $iterm $means]
+        if {$offsets eq ""} continue
+        lassign $offsets slow fast
+        set leaf [[$iterm getNet] getName]
+        if {$slow < 0 || $fast < 0} {
+            dict set early $leaf 1
+        }
+        if {$slow > $port_clock_window || $fast > $port_clock_window} {
+            dict lappend leaves $leaf [list $name $slow $fast]
+        }
+    }
+
+    set channel [open $report a]
+    puts $channel [format "# %s: %d leaf nets hold port registers outside +/-%.2f ns after the swaps" $clock [dict size $leaves] $port_clock_window]
+    set lifted 0
+    set removed 0
+    foreach leaf_name [dict keys $leaves] {
+        set late [llength [dict get $leaves $leaf_name]]
+        set leaf [$block findNet $leaf_name]
+        set driver [port_clock_net_driver $leaf]
+        set reason ""
+        if {[dict exists $early $leaf_name]} {
+            set reason "holds a port register ahead of the mean"
+        } elseif {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            set reason "not driven by a buffer"
+        } else {
+            set buffer [$driver getInst]
+            set parent [[$buffer findITerm A] getNet]
+            set upper_driver [port_clock_net_driver $parent]
+            if {$upper_driver eq "" || ![regexp {^sg13g2_buf_} [[[$upper_driver getInst] getMaster] getName]]} {
+                set reason "the stage above is not a buffer"
+            } else {
+                set upper [$upper_driver getInst]
+                set grand [[$upper findITerm A] getNet]
+                set loads 0
+                foreach iterm [$grand getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads >= $cts_cluster_size} {
+                    set reason "[$grand getName] already drives $loads loads"
+                }
+            }
+        }
+        if {$reason ne ""} {
+            puts $channel [format "%-40s %2d late  left: %s" $leaf_name $late $reason]
+            continue
+        }
+
+        # Both nets' wires no longer match their pins: they are dropped here and routed again with the round's changes
+        foreach changed [list $parent $grand] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        set pin [$buffer findITerm A]
+        $pin disconnect
+        $pin connect $grand
+        incr lifted
+        puts $channel [format "%-40s %2d late  %s now on %s, past %s" $leaf_name $late [$buffer getName] [$grand getName] [$upper getName]]
+
+        # Remove the stage above once it drives nothing
+        set left 0
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr left
+            }
+        }
+        if {$left == 0} {
+            puts $channel [format "%-40s     removed %s and %s, which drive nothing now" "" [$upper getName] [$parent getName]]
+            odb::dbInst_destroy $upper
+            odb::dbNet_destroy $parent
+            incr removed
+        }
+    }
+    close $channel
+    puts "sift_fe: $clock: [dict size $leaves] leaf nets with late port registers; $lifted moved one stage up, $removed buffers removed (see $report)"
+    return $lifted
+}
