@@ -288,16 +288,12 @@ foreach net [$block getNets] {
 # Repair with only new and resized cells free to move
 remove_fillers
 global_route -start_incremental
-# Port registers outside the window trade leaves with a plain register nearby, and late ones with no partner have
-# their leaf moved one stage up the tree; the changed nets are rerouted below with the rest, and the repairs that
-# follow time them on the placement estimate.
+# Port registers outside the window trade leaves with a plain register nearby; the swapped nets are rerouted below
+# with the rest, and the repairs that follow time them on the placement estimate.
 if {$port_clocks} {
     foreach clock {clk pclk tck} {
         balance_port_register_leaves $clock $back_reports/eco_port_clocks_$clock.rpt
         report_port_register_spread "estimated after the swaps," $clock
-        if {[lift_late_port_leaves $clock $back_reports/eco_port_clocks_$clock.rpt]} {
-            report_port_register_spread "estimated after the leaves moved up," $clock
-        }
     }
 }
 # A clock net over the fanout limit, as run 14's clkbuf_0_pclk with 32 loads, is split as in the tree stage.
