@@ -412,13 +412,15 @@ Implementation findings
        the RTL changes after it (D7's clock gates in place of register enables, D14, D15) took
        cell area out.
      - low
-     - None: the outline is held to the one declared at freeze, and fixes live inside it.
-     - make checks on run 20, run 26, run 31 and run 33 (51.49% each). The floorplan check of CI counts the cells at global placement
-       with their buffers (54.7% at 6dd2f97) and passes; the two checks measure different
-       figures. Run 34 (probe) derived the outline again from run 31's measured cell area:
-       2070.24 x 3099.60 um, inside the held outline, reads 52.85%, and routed with 0 violations
-       (run record *Outline derived again from the measured cell area*). Open (pending row
-       utilization) while the outline is held
+     - f113af2: the die stays at the outline held since freeze, and the core inside it is
+       derived from run 31's starting cell area (1,211,958 um2) at 53% by the same formulas.
+       The rest of the outline is a wider core margin (14.88 um west and east, 18.90 um north
+       and south), so the logic strip narrows from 380.16 to 370.56 um and the north gap from
+       33.98 to 18.86 um. The supply pins and the sign-off IR source points move with the core.
+     - make checks on run 20, run 26, run 31 and run 33 read 51.49%. Run 34 (probe) derived a
+       smaller outline from the same figure and read 52.85%. Run 35, one ``make signoff`` of
+       f113af2 from an empty build folder: utilization 52.84% (PASS), and two new misses on its
+       layout (D21). Closed
    * - D20
      - Run 29's sign-off failed 5 slew and 2 capacitance pins and setup at 2 endpoints (-0.039 ns)
        that its ECO's last two rounds had seen and left. The 4 drivers over a limit had no
@@ -437,6 +439,18 @@ Implementation findings
        folder) sized 5 and buffered 5 slow drivers in its first func round, and its fifth
        round found nothing to repair; its sign-off run passed every slack and electrical item
        but the stale pending rows (setup +0.0296 ns, hold +0.000368 ns). Closed
+   * - D21
+     - Run 35, the first layout on the core of D19, misses two items by a small margin. Sign-off's
+       port skew of clk at slow is 0.5043 ns against 0.5 ns (7 of the pixel input's beat
+       registers in the north-west corner, whose leaves hang from level-7 buffers through a
+       repair buffer on the long wire and a pull buffer). ir_bist reads VSS 2.408% against 2% at
+       five cells on the last 15 um of one VSS rail at the logic strip's east end, where two
+       ``sg13g2_buf_8`` clock buffers were placed beyond the rail's last via stack.
+     - medium
+     - None yet. Run 36 (probe) moved the late leaves one stage up the tree in the ECO, which the
+       round's estimate put at +0.428 ns and its extraction at +0.801 ns, so 6e6e39e reverts it.
+     - Run 35's sign-off (clocks 42 of 44) and ``make checks`` (ir_bist). Open (pending rows
+       sift_fe:clocks and ir_bist)
 
 Review of the changed clocking and kernels
 ------------------------------------------

@@ -92,3 +92,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 32_eco_drivers,562d35c,2026-12-24,eco,0.018,0.00,0.028,,0,,,"ECO repair steps on run 29's round-4 layout (11_func_4.odb), probe only: drivers over a limit buffered, 5 slew and 2 capacitance pins to 0; with slow drivers on failing paths sized or buffered, setup -0.039 to +0.018 ns on the next extraction; a 0.1 ns setup margin alone read -0.047 ns"
 33_clean_rebuild,29c48da,2026-12-24,signoff,0.030,0.00,0.000,0,0,1459093,62.9,"one make signoff of 29c48da from an empty build folder (14:59 to 20:21), committed thread counts; every sift_fe: line of the 17 stage logs, the final DEF, netlist and 19 view files the same as run 31's; detailed route 12 violations (8621 s), finishing stage 0 (2948 s); ECO 4054 s, 5 func rounds; SIGNOFF PASS, 28 passed (setup_slack_ns 0.0296, hold_slack_ns 0.000368, power 103.61 mW); make checks: all pass except utilization 51.49%"
 34_outline_53,29c48da,2026-12-24,eco,-0.591,-1.74,0.022,0,0,1469045,65.0,"probe: 29c48da with cell_area_plan 1211958 um2 (run 31's measured starting cell area), outline derived again: die 2070.24 x 3099.60 um; FLOW_THREADS=4 BACK_THREADS=4 beside run 33; starting utilization 52.85% (make utilization, PASS); global route 0 overflow, setup +0.057 ns after repair; ir_bist at the global route VSS 1.687%; detailed route 0 violations, finishing stage 0; stopped at 17:18 in its ECO's first func round (figures of that round's extraction) so that run 33 had the machine"
+35_core_inside_outline,f113af2,2026-12-25,signoff,0.074,0.00,0.016,0,0,1466015,64.9,"one make signoff of f113af2 from an empty build folder (03:41 to 08:31); die held at 2079.84 x 3114.72 um, core 2050.08 x 3076.92 um from run 31's starting cell area; starting utilization 52.84% (PASS); detailed route 0 violations after 14 passes (7832 s); ECO 4 func rounds; SIGNOFF FAIL, 27 passed, failed clocks (clk port skew 0.5043 ns against 0.5 at slow in func and bist); setup_slack_ns 0.0745, hold_slack_ns 0.0156, power 103.44 mW; make checks: all pass except ir_bist (VSS 2.408% at one rail stub)"
+36_port_leaf_lift,50463fe,2026-12-25,eco,,,,,,,,"probe from run 35's finishing stage: late port leaves moved one stage up the clock tree in the capture round; estimate +0.428 ns, next extraction +0.801 ns (clk port registers at slow, was +0.507); stopped in the shift round, reverted by 6e6e39e"
