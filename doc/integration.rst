@@ -7,10 +7,9 @@ records on an AXI4-Stream output and is configured over APB3. This guide tells y
 needs from the chip around it and what the hand-off views contain. The ports and registers are
 described in *SIFT front end interface*, the scan and BIST procedures in *Test description*.
 
-Figures marked *run 33* were measured on the final layout of run 33 (one ``make signoff`` of
-29c48da from an empty build folder; run record *Clean rebuild of 29c48da in one run*), from its
-hand-off views, its ``make checks`` and its sign-off run. Run 31 built the same layout in two
-parts and gave the same figures.
+Figures marked *run 35* were measured on the final layout of run 35 (one ``make signoff`` of
+f113af2 from an empty build folder; run record *Core derived inside the held outline, one clean
+make signoff*), from its hand-off views, its ``make checks`` and its sign-off run.
 Every other figure is a requirement of *SIFT front end specification*.
 
 Outline and orientation
@@ -48,18 +47,18 @@ Pins
      - Layer
      - Pins
      - Order
-     - Pitch (run 33)
+     - Pitch (run 35)
    * - West
      - Metal3
      - 184
      - pix_*, kp_*, then apb_*, north to south, each bus LSB first
-     - 16.38 to 16.8 um, from y = 3083.22 um (pix_tdata[0]) to y = 31.5 um (apb_pslverr)
+     - 16.38 to 16.8 um, from y = 3075.66 um (pix_tdata[0]) to y = 39.06 um (apb_pslverr)
    * - South
      - Metal4
      - 44
      - clk, rst_n, pclk, preset_n, tck, trst_n, tms, tdi, tdo, tdo_en, test_mode, scan_en,
        scan_in[0..15], scan_out[0..15], west to east
-     - 9.6 to 10.08 um, from x = 30.24 um (clk) to x = 460.32 um (scan_out[15])
+     - 9.6 to 10.08 um, from x = 35.04 um (clk) to x = 465.12 um (scan_out[15])
 
 The full table of pin centres is
 in `Pin table`_ below.
@@ -76,20 +75,20 @@ centres are the same on both edges.
    :header-rows: 1
 
    * - Rail
-     - Pin centres, x (um, run 33)
+     - Pin centres, x (um, run 35)
      - Pin centres, y (um)
    * - VDD
-     - 365.16, 1045.12, 1757.65
+     - 340.33, 1015.33, 1727.68
      - 5.0 and 3109.72
    * - VSS
-     - 345.71, 1020.13, 1732.48
+     - 360.36, 1040.33, 1752.86
      - 5.0 and 3109.72
 
 Inside the block the grid runs Metal1 rails, Metal5 straps and TopMetal1 straps north to south,
 with Metal5 stripes across the SRAMs' supply pins. The pins sit on the TopMetal1 straps, so the
-pin positions move if the logic strip's width or the die height changes. The grid of 4604285
-moved them from run 26's x positions (VDD 355.16, 1055.16, 1755.16 um; VSS 330.16, 1030.16,
-1730.16 um) to those above.
+pin positions move if the core's corners, the logic strip's width or the die height change. The
+core derived in f113af2 moved them from run 33's x positions (VDD 365.16, 1045.12, 1757.65 um;
+VSS 345.71, 1020.13, 1732.48 um) to those above.
 
 The block's static IR drop limit is 1.6% of the supply at its workload power, which is 2% a rail
 at 1.25 times that power, measured from these twelve pins. Drops add up through the hierarchy, so
@@ -108,19 +107,19 @@ crossing inside the block is synchronized, so the chip needs no timing relation 
    * - Clock
      - func and bist
      - shift and capture
-     - Pin capacitance, slow (run 33)
+     - Pin capacitance, slow (run 35)
    * - clk
      - 9.26 ns (108 MHz)
      - 40 ns
-     - 0.552 pF
+     - 0.538 pF
    * - pclk
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.068 pF
+     - 0.054 pF
    * - tck
      - 50 ns (20 MHz)
      - 40 ns
-     - 0.056 pF
+     - 0.070 pF
 
 Each clock's source must provide:
 
@@ -144,23 +143,25 @@ hold as their clock tree paths.
      - Mean, fast
      - Range, fast
    * - clk
-     - 3.64 ns
-     - 1.64 to 4.39 ns
-     - 1.67 ns
-     - 0.81 to 2.10 ns
+     - 4.28 ns
+     - 1.71 to 5.13 ns
+     - 1.98 ns
+     - 0.86 to 2.18 ns
    * - pclk
-     - 3.49 ns
-     - 3.36 to 3.68 ns
-     - 1.45 ns
-     - 1.38 to 1.53 ns
+     - 3.59 ns
+     - 3.39 to 3.54 ns
+     - 1.50 ns
+     - 1.40 to 1.48 ns
    * - tck
-     - 4.07 ns
-     - 3.98 to 4.40 ns
-     - 1.80 ns
-     - 1.76 to 1.91 ns
+     - 4.47 ns
+     - 4.21 to 4.54 ns
+     - 1.96 ns
+     - 1.84 to 1.95 ns
 
-These are run 33 figures from the views, the same in all four modes, the mean written into each hand-off SDC and the range
-taken from the Liberty views' clock tree paths. The clk range is wide because the SRAM macros'
+These are run 35 figures from the views, the same in all four modes, the mean written into each
+hand-off SDC and the range taken from the Liberty views' clock tree paths. The mean is the
+arrival at the register nearest the mean, read with the constraints' 5% late derate, and the
+tree paths carry no derate, so pclk's mean lies above its range. The clk range is wide because the SRAM macros'
 clock pins take the clock ahead of the register leaves by design, at least 1.0 ns at the slow
 corner and 0.5 ns at the fast corner, which gives the macros' read path more time and covers their
 input hold. This lead is internal to the block and needs nothing from you, but note that the clk
@@ -320,7 +321,7 @@ input arcs lack. The 0.05 ns covers the view's table interpolation and the port 
 view lumps into a pin capacitance. Ports held by case analysis and the two bounded resets are left
 out.
 
-On run 33's final layout (``make checks`` in its ``make signoff``) every mode passed at both
+On run 35's final layout (``make checks`` in its ``make signoff``) every mode passed at both
 corners, with 408 port checks each. The figures are the view's slack less the layout's with
 derates, over all compared ports. They were the same in all four modes.
 
@@ -334,21 +335,21 @@ derates, over all compared ports. They were the same in all four modes.
      - Output hold
      - Share of the derates on the layout, inputs
    * - slow
-     - +0.231 to +0.442 ns
-     - +0.182 to +0.329 ns
+     - +0.233 to +0.495 ns
+     - +0.195 to +0.342 ns
      - -0.002 to +0.002 ns
      - -0.002 to +0.001 ns
-     - up to 0.607 ns (setup) and 0.529 ns (hold)
+     - up to 0.689 ns (setup) and 0.565 ns (hold)
    * - fast
-     - +0.088 to +0.171 ns
-     - +0.087 to +0.138 ns
+     - +0.094 to +0.200 ns
+     - +0.081 to +0.146 ns
      - 0 to +0.001 ns
      - -0.001 to 0 ns
-     - up to 0.249 ns (setup) and 0.226 ns (hold)
+     - up to 0.287 ns (setup) and 0.245 ns (hold)
 
 The outputs agree to 2 ps. The inputs read better on the view by most of the derates' share,
 because its setup and hold arcs carry no on-chip variation. Keep that margin on paths into the
-block (0.45 ns of setup and 0.33 ns of hold at slow, 0.18 ns and 0.14 ns at fast), or time them
+block (0.50 ns of setup and 0.35 ns of hold at slow, 0.20 ns and 0.15 ns at fast), or time them
 flat. A view of the wrong corner fails the check. With the fast func view against the slow layout
 (``make port_timing-bad`` on run 31's final layout), apb_pready read 11.383 ns of setup slack on
 the view against 8.433 ns on the layout, and apb_penable 2.158 ns of hold slack against 0.531 ns.
@@ -366,10 +367,10 @@ What was not checked
   ``check_antennas`` on the chip can pass nets that break the rule in the merged GDS.
 * The GDS against the abstract, beyond the pin and obstruction checks above.
 * The insertion delays of the Clocks section against the sign-off command's own figure. Sign-off of
-  run 33 puts the mean clk arrival at its 302 port registers at 4.20 ns at slow (1.81 ns at fast),
-  where the hand-off SDC writes 3.64 ns (1.67 ns). ``make port_timing`` shows that each view with
-  its SDC gives the layout's port slacks within 0.05 ns, but how the views step forms its mean was
-  not traced against the register set that sign-off averages.
+  run 35 puts clk's mean arrival at 4.616 ns at slow (clock_latency_ns), where the hand-off SDC
+  writes 4.28 ns. ``make port_timing`` shows that each view with its SDC gives the layout's port
+  slacks within 0.05 ns, but how the views step forms its figure was not traced against the
+  register set that sign-off averages.
 
 Pin table
 ---------
@@ -379,239 +380,239 @@ west to east. Centres are in um from the block's origin.
 
 .. Pin table begin
 
-This table is generated by ``scripts/pin_table.py`` from the DEF of run 33's final layout.
+This table is generated by ``scripts/pin_table.py`` from the DEF of run 35's final layout.
 
 ==============  =========  =====  ======  ===============  =====
 Pin             Direction  Edge   Layer   Centre (um)      Order
 ==============  =========  =====  ======  ===============  =====
-pix_tdata[0]    input      west   Metal3  (0.50, 3083.22)  1
-pix_tdata[1]    input      west   Metal3  (0.50, 3066.84)  2
-pix_tdata[2]    input      west   Metal3  (0.50, 3050.04)  3
-pix_tdata[3]    input      west   Metal3  (0.50, 3033.24)  4
-pix_tdata[4]    input      west   Metal3  (0.50, 3016.86)  5
-pix_tdata[5]    input      west   Metal3  (0.50, 3000.06)  6
-pix_tdata[6]    input      west   Metal3  (0.50, 2983.26)  7
-pix_tdata[7]    input      west   Metal3  (0.50, 2966.46)  8
-pix_tdata[8]    input      west   Metal3  (0.50, 2950.08)  9
-pix_tdata[9]    input      west   Metal3  (0.50, 2933.28)  10
-pix_tdata[10]   input      west   Metal3  (0.50, 2916.48)  11
-pix_tdata[11]   input      west   Metal3  (0.50, 2900.10)  12
-pix_tdata[12]   input      west   Metal3  (0.50, 2883.30)  13
-pix_tdata[13]   input      west   Metal3  (0.50, 2866.50)  14
-pix_tdata[14]   input      west   Metal3  (0.50, 2849.70)  15
-pix_tdata[15]   input      west   Metal3  (0.50, 2833.32)  16
-pix_tdata[16]   input      west   Metal3  (0.50, 2816.52)  17
-pix_tdata[17]   input      west   Metal3  (0.50, 2799.72)  18
-pix_tdata[18]   input      west   Metal3  (0.50, 2783.34)  19
-pix_tdata[19]   input      west   Metal3  (0.50, 2766.54)  20
-pix_tdata[20]   input      west   Metal3  (0.50, 2749.74)  21
-pix_tdata[21]   input      west   Metal3  (0.50, 2732.94)  22
-pix_tdata[22]   input      west   Metal3  (0.50, 2716.56)  23
-pix_tdata[23]   input      west   Metal3  (0.50, 2699.76)  24
-pix_tdata[24]   input      west   Metal3  (0.50, 2682.96)  25
-pix_tdata[25]   input      west   Metal3  (0.50, 2666.58)  26
-pix_tdata[26]   input      west   Metal3  (0.50, 2649.78)  27
-pix_tdata[27]   input      west   Metal3  (0.50, 2632.98)  28
-pix_tdata[28]   input      west   Metal3  (0.50, 2616.60)  29
-pix_tdata[29]   input      west   Metal3  (0.50, 2599.80)  30
-pix_tdata[30]   input      west   Metal3  (0.50, 2583.00)  31
-pix_tdata[31]   input      west   Metal3  (0.50, 2566.20)  32
-pix_tuser       input      west   Metal3  (0.50, 2549.82)  33
-pix_tlast       input      west   Metal3  (0.50, 2533.02)  34
-pix_tvalid      input      west   Metal3  (0.50, 2516.22)  35
-pix_tready      output     west   Metal3  (0.50, 2499.84)  36
-kp_tdata[0]     output     west   Metal3  (0.50, 2483.04)  37
-kp_tdata[1]     output     west   Metal3  (0.50, 2466.24)  38
-kp_tdata[2]     output     west   Metal3  (0.50, 2449.44)  39
-kp_tdata[3]     output     west   Metal3  (0.50, 2433.06)  40
-kp_tdata[4]     output     west   Metal3  (0.50, 2416.26)  41
-kp_tdata[5]     output     west   Metal3  (0.50, 2399.46)  42
-kp_tdata[6]     output     west   Metal3  (0.50, 2383.08)  43
-kp_tdata[7]     output     west   Metal3  (0.50, 2366.28)  44
-kp_tdata[8]     output     west   Metal3  (0.50, 2349.48)  45
-kp_tdata[9]     output     west   Metal3  (0.50, 2332.68)  46
-kp_tdata[10]    output     west   Metal3  (0.50, 2316.30)  47
-kp_tdata[11]    output     west   Metal3  (0.50, 2299.50)  48
-kp_tdata[12]    output     west   Metal3  (0.50, 2282.70)  49
-kp_tdata[13]    output     west   Metal3  (0.50, 2266.32)  50
-kp_tdata[14]    output     west   Metal3  (0.50, 2249.52)  51
-kp_tdata[15]    output     west   Metal3  (0.50, 2232.72)  52
-kp_tdata[16]    output     west   Metal3  (0.50, 2216.34)  53
-kp_tdata[17]    output     west   Metal3  (0.50, 2199.54)  54
-kp_tdata[18]    output     west   Metal3  (0.50, 2182.74)  55
-kp_tdata[19]    output     west   Metal3  (0.50, 2165.94)  56
-kp_tdata[20]    output     west   Metal3  (0.50, 2149.56)  57
-kp_tdata[21]    output     west   Metal3  (0.50, 2132.76)  58
-kp_tdata[22]    output     west   Metal3  (0.50, 2115.96)  59
-kp_tdata[23]    output     west   Metal3  (0.50, 2099.58)  60
-kp_tdata[24]    output     west   Metal3  (0.50, 2082.78)  61
-kp_tdata[25]    output     west   Metal3  (0.50, 2065.98)  62
-kp_tdata[26]    output     west   Metal3  (0.50, 2049.18)  63
-kp_tdata[27]    output     west   Metal3  (0.50, 2032.80)  64
-kp_tdata[28]    output     west   Metal3  (0.50, 2016.00)  65
-kp_tdata[29]    output     west   Metal3  (0.50, 1999.20)  66
-kp_tdata[30]    output     west   Metal3  (0.50, 1982.82)  67
-kp_tdata[31]    output     west   Metal3  (0.50, 1966.02)  68
-kp_tdata[32]    output     west   Metal3  (0.50, 1949.22)  69
-kp_tdata[33]    output     west   Metal3  (0.50, 1932.42)  70
-kp_tdata[34]    output     west   Metal3  (0.50, 1916.04)  71
-kp_tdata[35]    output     west   Metal3  (0.50, 1899.24)  72
-kp_tdata[36]    output     west   Metal3  (0.50, 1882.44)  73
-kp_tdata[37]    output     west   Metal3  (0.50, 1866.06)  74
-kp_tdata[38]    output     west   Metal3  (0.50, 1849.26)  75
-kp_tdata[39]    output     west   Metal3  (0.50, 1832.46)  76
-kp_tdata[40]    output     west   Metal3  (0.50, 1815.66)  77
-kp_tdata[41]    output     west   Metal3  (0.50, 1799.28)  78
-kp_tdata[42]    output     west   Metal3  (0.50, 1782.48)  79
-kp_tdata[43]    output     west   Metal3  (0.50, 1765.68)  80
-kp_tdata[44]    output     west   Metal3  (0.50, 1749.30)  81
-kp_tdata[45]    output     west   Metal3  (0.50, 1732.50)  82
-kp_tdata[46]    output     west   Metal3  (0.50, 1715.70)  83
-kp_tdata[47]    output     west   Metal3  (0.50, 1699.32)  84
-kp_tdata[48]    output     west   Metal3  (0.50, 1682.52)  85
-kp_tdata[49]    output     west   Metal3  (0.50, 1665.72)  86
-kp_tdata[50]    output     west   Metal3  (0.50, 1648.92)  87
-kp_tdata[51]    output     west   Metal3  (0.50, 1632.54)  88
-kp_tdata[52]    output     west   Metal3  (0.50, 1615.74)  89
+pix_tdata[0]    input      west   Metal3  (0.50, 3075.66)  1
+pix_tdata[1]    input      west   Metal3  (0.50, 3059.28)  2
+pix_tdata[2]    input      west   Metal3  (0.50, 3042.48)  3
+pix_tdata[3]    input      west   Metal3  (0.50, 3026.10)  4
+pix_tdata[4]    input      west   Metal3  (0.50, 3009.30)  5
+pix_tdata[5]    input      west   Metal3  (0.50, 2992.92)  6
+pix_tdata[6]    input      west   Metal3  (0.50, 2976.12)  7
+pix_tdata[7]    input      west   Metal3  (0.50, 2959.74)  8
+pix_tdata[8]    input      west   Metal3  (0.50, 2942.94)  9
+pix_tdata[9]    input      west   Metal3  (0.50, 2926.56)  10
+pix_tdata[10]   input      west   Metal3  (0.50, 2909.76)  11
+pix_tdata[11]   input      west   Metal3  (0.50, 2893.38)  12
+pix_tdata[12]   input      west   Metal3  (0.50, 2876.58)  13
+pix_tdata[13]   input      west   Metal3  (0.50, 2860.20)  14
+pix_tdata[14]   input      west   Metal3  (0.50, 2843.40)  15
+pix_tdata[15]   input      west   Metal3  (0.50, 2827.02)  16
+pix_tdata[16]   input      west   Metal3  (0.50, 2810.22)  17
+pix_tdata[17]   input      west   Metal3  (0.50, 2793.84)  18
+pix_tdata[18]   input      west   Metal3  (0.50, 2777.04)  19
+pix_tdata[19]   input      west   Metal3  (0.50, 2760.66)  20
+pix_tdata[20]   input      west   Metal3  (0.50, 2743.86)  21
+pix_tdata[21]   input      west   Metal3  (0.50, 2727.48)  22
+pix_tdata[22]   input      west   Metal3  (0.50, 2710.68)  23
+pix_tdata[23]   input      west   Metal3  (0.50, 2694.30)  24
+pix_tdata[24]   input      west   Metal3  (0.50, 2677.50)  25
+pix_tdata[25]   input      west   Metal3  (0.50, 2661.12)  26
+pix_tdata[26]   input      west   Metal3  (0.50, 2644.32)  27
+pix_tdata[27]   input      west   Metal3  (0.50, 2627.94)  28
+pix_tdata[28]   input      west   Metal3  (0.50, 2611.14)  29
+pix_tdata[29]   input      west   Metal3  (0.50, 2594.76)  30
+pix_tdata[30]   input      west   Metal3  (0.50, 2577.96)  31
+pix_tdata[31]   input      west   Metal3  (0.50, 2561.16)  32
+pix_tuser       input      west   Metal3  (0.50, 2544.78)  33
+pix_tlast       input      west   Metal3  (0.50, 2527.98)  34
+pix_tvalid      input      west   Metal3  (0.50, 2511.60)  35
+pix_tready      output     west   Metal3  (0.50, 2494.80)  36
+kp_tdata[0]     output     west   Metal3  (0.50, 2478.42)  37
+kp_tdata[1]     output     west   Metal3  (0.50, 2461.62)  38
+kp_tdata[2]     output     west   Metal3  (0.50, 2445.24)  39
+kp_tdata[3]     output     west   Metal3  (0.50, 2428.44)  40
+kp_tdata[4]     output     west   Metal3  (0.50, 2412.06)  41
+kp_tdata[5]     output     west   Metal3  (0.50, 2395.26)  42
+kp_tdata[6]     output     west   Metal3  (0.50, 2378.88)  43
+kp_tdata[7]     output     west   Metal3  (0.50, 2362.08)  44
+kp_tdata[8]     output     west   Metal3  (0.50, 2345.70)  45
+kp_tdata[9]     output     west   Metal3  (0.50, 2328.90)  46
+kp_tdata[10]    output     west   Metal3  (0.50, 2312.52)  47
+kp_tdata[11]    output     west   Metal3  (0.50, 2295.72)  48
+kp_tdata[12]    output     west   Metal3  (0.50, 2279.34)  49
+kp_tdata[13]    output     west   Metal3  (0.50, 2262.54)  50
+kp_tdata[14]    output     west   Metal3  (0.50, 2246.16)  51
+kp_tdata[15]    output     west   Metal3  (0.50, 2229.36)  52
+kp_tdata[16]    output     west   Metal3  (0.50, 2212.98)  53
+kp_tdata[17]    output     west   Metal3  (0.50, 2196.18)  54
+kp_tdata[18]    output     west   Metal3  (0.50, 2179.80)  55
+kp_tdata[19]    output     west   Metal3  (0.50, 2163.00)  56
+kp_tdata[20]    output     west   Metal3  (0.50, 2146.62)  57
+kp_tdata[21]    output     west   Metal3  (0.50, 2129.82)  58
+kp_tdata[22]    output     west   Metal3  (0.50, 2113.44)  59
+kp_tdata[23]    output     west   Metal3  (0.50, 2096.64)  60
+kp_tdata[24]    output     west   Metal3  (0.50, 2080.26)  61
+kp_tdata[25]    output     west   Metal3  (0.50, 2063.46)  62
+kp_tdata[26]    output     west   Metal3  (0.50, 2047.08)  63
+kp_tdata[27]    output     west   Metal3  (0.50, 2030.28)  64
+kp_tdata[28]    output     west   Metal3  (0.50, 2013.90)  65
+kp_tdata[29]    output     west   Metal3  (0.50, 1997.10)  66
+kp_tdata[30]    output     west   Metal3  (0.50, 1980.72)  67
+kp_tdata[31]    output     west   Metal3  (0.50, 1963.92)  68
+kp_tdata[32]    output     west   Metal3  (0.50, 1947.54)  69
+kp_tdata[33]    output     west   Metal3  (0.50, 1930.74)  70
+kp_tdata[34]    output     west   Metal3  (0.50, 1914.36)  71
+kp_tdata[35]    output     west   Metal3  (0.50, 1897.56)  72
+kp_tdata[36]    output     west   Metal3  (0.50, 1880.76)  73
+kp_tdata[37]    output     west   Metal3  (0.50, 1864.38)  74
+kp_tdata[38]    output     west   Metal3  (0.50, 1847.58)  75
+kp_tdata[39]    output     west   Metal3  (0.50, 1831.20)  76
+kp_tdata[40]    output     west   Metal3  (0.50, 1814.40)  77
+kp_tdata[41]    output     west   Metal3  (0.50, 1798.02)  78
+kp_tdata[42]    output     west   Metal3  (0.50, 1781.22)  79
+kp_tdata[43]    output     west   Metal3  (0.50, 1764.84)  80
+kp_tdata[44]    output     west   Metal3  (0.50, 1748.04)  81
+kp_tdata[45]    output     west   Metal3  (0.50, 1731.66)  82
+kp_tdata[46]    output     west   Metal3  (0.50, 1714.86)  83
+kp_tdata[47]    output     west   Metal3  (0.50, 1698.48)  84
+kp_tdata[48]    output     west   Metal3  (0.50, 1681.68)  85
+kp_tdata[49]    output     west   Metal3  (0.50, 1665.30)  86
+kp_tdata[50]    output     west   Metal3  (0.50, 1648.50)  87
+kp_tdata[51]    output     west   Metal3  (0.50, 1632.12)  88
+kp_tdata[52]    output     west   Metal3  (0.50, 1615.32)  89
 kp_tdata[53]    output     west   Metal3  (0.50, 1598.94)  90
-kp_tdata[54]    output     west   Metal3  (0.50, 1582.56)  91
+kp_tdata[54]    output     west   Metal3  (0.50, 1582.14)  91
 kp_tdata[55]    output     west   Metal3  (0.50, 1565.76)  92
 kp_tdata[56]    output     west   Metal3  (0.50, 1548.96)  93
-kp_tdata[57]    output     west   Metal3  (0.50, 1532.16)  94
+kp_tdata[57]    output     west   Metal3  (0.50, 1532.58)  94
 kp_tdata[58]    output     west   Metal3  (0.50, 1515.78)  95
-kp_tdata[59]    output     west   Metal3  (0.50, 1498.98)  96
-kp_tdata[60]    output     west   Metal3  (0.50, 1482.18)  97
-kp_tdata[61]    output     west   Metal3  (0.50, 1465.80)  98
-kp_tdata[62]    output     west   Metal3  (0.50, 1449.00)  99
-kp_tdata[63]    output     west   Metal3  (0.50, 1432.20)  100
-kp_tlast        output     west   Metal3  (0.50, 1415.40)  101
-kp_tvalid       output     west   Metal3  (0.50, 1399.02)  102
-kp_tready       input      west   Metal3  (0.50, 1382.22)  103
-apb_paddr[0]    input      west   Metal3  (0.50, 1365.42)  104
-apb_paddr[1]    input      west   Metal3  (0.50, 1349.04)  105
-apb_paddr[2]    input      west   Metal3  (0.50, 1332.24)  106
-apb_paddr[3]    input      west   Metal3  (0.50, 1315.44)  107
-apb_paddr[4]    input      west   Metal3  (0.50, 1299.06)  108
-apb_paddr[5]    input      west   Metal3  (0.50, 1282.26)  109
-apb_paddr[6]    input      west   Metal3  (0.50, 1265.46)  110
-apb_paddr[7]    input      west   Metal3  (0.50, 1248.66)  111
-apb_paddr[8]    input      west   Metal3  (0.50, 1232.28)  112
-apb_paddr[9]    input      west   Metal3  (0.50, 1215.48)  113
-apb_paddr[10]   input      west   Metal3  (0.50, 1198.68)  114
-apb_paddr[11]   input      west   Metal3  (0.50, 1182.30)  115
-apb_psel        input      west   Metal3  (0.50, 1165.50)  116
-apb_penable     input      west   Metal3  (0.50, 1148.70)  117
-apb_pwrite      input      west   Metal3  (0.50, 1131.90)  118
-apb_pwdata[0]   input      west   Metal3  (0.50, 1115.52)  119
-apb_pwdata[1]   input      west   Metal3  (0.50, 1098.72)  120
-apb_pwdata[2]   input      west   Metal3  (0.50, 1081.92)  121
-apb_pwdata[3]   input      west   Metal3  (0.50, 1065.54)  122
-apb_pwdata[4]   input      west   Metal3  (0.50, 1048.74)  123
-apb_pwdata[5]   input      west   Metal3  (0.50, 1031.94)  124
-apb_pwdata[6]   input      west   Metal3  (0.50, 1015.14)  125
-apb_pwdata[7]   input      west   Metal3  (0.50, 998.76)   126
-apb_pwdata[8]   input      west   Metal3  (0.50, 981.96)   127
-apb_pwdata[9]   input      west   Metal3  (0.50, 965.16)   128
-apb_pwdata[10]  input      west   Metal3  (0.50, 948.78)   129
-apb_pwdata[11]  input      west   Metal3  (0.50, 931.98)   130
-apb_pwdata[12]  input      west   Metal3  (0.50, 915.18)   131
-apb_pwdata[13]  input      west   Metal3  (0.50, 898.38)   132
-apb_pwdata[14]  input      west   Metal3  (0.50, 882.00)   133
-apb_pwdata[15]  input      west   Metal3  (0.50, 865.20)   134
-apb_pwdata[16]  input      west   Metal3  (0.50, 848.40)   135
-apb_pwdata[17]  input      west   Metal3  (0.50, 832.02)   136
-apb_pwdata[18]  input      west   Metal3  (0.50, 815.22)   137
-apb_pwdata[19]  input      west   Metal3  (0.50, 798.42)   138
-apb_pwdata[20]  input      west   Metal3  (0.50, 782.04)   139
-apb_pwdata[21]  input      west   Metal3  (0.50, 765.24)   140
-apb_pwdata[22]  input      west   Metal3  (0.50, 748.44)   141
-apb_pwdata[23]  input      west   Metal3  (0.50, 731.64)   142
-apb_pwdata[24]  input      west   Metal3  (0.50, 715.26)   143
-apb_pwdata[25]  input      west   Metal3  (0.50, 698.46)   144
-apb_pwdata[26]  input      west   Metal3  (0.50, 681.66)   145
-apb_pwdata[27]  input      west   Metal3  (0.50, 665.28)   146
-apb_pwdata[28]  input      west   Metal3  (0.50, 648.48)   147
-apb_pwdata[29]  input      west   Metal3  (0.50, 631.68)   148
-apb_pwdata[30]  input      west   Metal3  (0.50, 614.88)   149
-apb_pwdata[31]  input      west   Metal3  (0.50, 598.50)   150
-apb_prdata[0]   output     west   Metal3  (0.50, 581.70)   151
-apb_prdata[1]   output     west   Metal3  (0.50, 564.90)   152
-apb_prdata[2]   output     west   Metal3  (0.50, 548.52)   153
-apb_prdata[3]   output     west   Metal3  (0.50, 531.72)   154
-apb_prdata[4]   output     west   Metal3  (0.50, 514.92)   155
-apb_prdata[5]   output     west   Metal3  (0.50, 498.12)   156
-apb_prdata[6]   output     west   Metal3  (0.50, 481.74)   157
-apb_prdata[7]   output     west   Metal3  (0.50, 464.94)   158
-apb_prdata[8]   output     west   Metal3  (0.50, 448.14)   159
-apb_prdata[9]   output     west   Metal3  (0.50, 431.76)   160
-apb_prdata[10]  output     west   Metal3  (0.50, 414.96)   161
-apb_prdata[11]  output     west   Metal3  (0.50, 398.16)   162
-apb_prdata[12]  output     west   Metal3  (0.50, 381.78)   163
-apb_prdata[13]  output     west   Metal3  (0.50, 364.98)   164
-apb_prdata[14]  output     west   Metal3  (0.50, 348.18)   165
-apb_prdata[15]  output     west   Metal3  (0.50, 331.38)   166
-apb_prdata[16]  output     west   Metal3  (0.50, 315.00)   167
-apb_prdata[17]  output     west   Metal3  (0.50, 298.20)   168
-apb_prdata[18]  output     west   Metal3  (0.50, 281.40)   169
-apb_prdata[19]  output     west   Metal3  (0.50, 265.02)   170
-apb_prdata[20]  output     west   Metal3  (0.50, 248.22)   171
-apb_prdata[21]  output     west   Metal3  (0.50, 231.42)   172
-apb_prdata[22]  output     west   Metal3  (0.50, 214.62)   173
-apb_prdata[23]  output     west   Metal3  (0.50, 198.24)   174
-apb_prdata[24]  output     west   Metal3  (0.50, 181.44)   175
-apb_prdata[25]  output     west   Metal3  (0.50, 164.64)   176
-apb_prdata[26]  output     west   Metal3  (0.50, 148.26)   177
-apb_prdata[27]  output     west   Metal3  (0.50, 131.46)   178
-apb_prdata[28]  output     west   Metal3  (0.50, 114.66)   179
-apb_prdata[29]  output     west   Metal3  (0.50, 97.86)    180
-apb_prdata[30]  output     west   Metal3  (0.50, 81.48)    181
-apb_prdata[31]  output     west   Metal3  (0.50, 64.68)    182
-apb_pready      output     west   Metal3  (0.50, 47.88)    183
-apb_pslverr     output     west   Metal3  (0.50, 31.50)    184
-clk             input      south  Metal4  (30.24, 0.50)    1
-rst_n           input      south  Metal4  (40.32, 0.50)    2
-pclk            input      south  Metal4  (49.92, 0.50)    3
-preset_n        input      south  Metal4  (60.00, 0.50)    4
-tck             input      south  Metal4  (70.08, 0.50)    5
-trst_n          input      south  Metal4  (80.16, 0.50)    6
-tms             input      south  Metal4  (90.24, 0.50)    7
-tdi             input      south  Metal4  (100.32, 0.50)   8
-tdo             output     south  Metal4  (109.92, 0.50)   9
-tdo_en          output     south  Metal4  (120.00, 0.50)   10
-test_mode       input      south  Metal4  (130.08, 0.50)   11
-scan_en         input      south  Metal4  (140.16, 0.50)   12
-scan_in[0]      input      south  Metal4  (150.24, 0.50)   13
-scan_in[1]      input      south  Metal4  (160.32, 0.50)   14
-scan_in[2]      input      south  Metal4  (169.92, 0.50)   15
-scan_in[3]      input      south  Metal4  (180.00, 0.50)   16
-scan_in[4]      input      south  Metal4  (190.08, 0.50)   17
-scan_in[5]      input      south  Metal4  (200.16, 0.50)   18
-scan_in[6]      input      south  Metal4  (210.24, 0.50)   19
-scan_in[7]      input      south  Metal4  (220.32, 0.50)   20
-scan_in[8]      input      south  Metal4  (229.92, 0.50)   21
-scan_in[9]      input      south  Metal4  (240.00, 0.50)   22
-scan_in[10]     input      south  Metal4  (250.08, 0.50)   23
-scan_in[11]     input      south  Metal4  (260.16, 0.50)   24
-scan_in[12]     input      south  Metal4  (270.24, 0.50)   25
-scan_in[13]     input      south  Metal4  (280.32, 0.50)   26
-scan_in[14]     input      south  Metal4  (289.92, 0.50)   27
-scan_in[15]     input      south  Metal4  (300.00, 0.50)   28
-scan_out[0]     output     south  Metal4  (310.08, 0.50)   29
-scan_out[1]     output     south  Metal4  (320.16, 0.50)   30
-scan_out[2]     output     south  Metal4  (330.24, 0.50)   31
-scan_out[3]     output     south  Metal4  (340.32, 0.50)   32
-scan_out[4]     output     south  Metal4  (349.92, 0.50)   33
-scan_out[5]     output     south  Metal4  (360.00, 0.50)   34
-scan_out[6]     output     south  Metal4  (370.08, 0.50)   35
-scan_out[7]     output     south  Metal4  (380.16, 0.50)   36
-scan_out[8]     output     south  Metal4  (390.24, 0.50)   37
-scan_out[9]     output     south  Metal4  (400.32, 0.50)   38
-scan_out[10]    output     south  Metal4  (409.92, 0.50)   39
-scan_out[11]    output     south  Metal4  (420.00, 0.50)   40
-scan_out[12]    output     south  Metal4  (430.08, 0.50)   41
-scan_out[13]    output     south  Metal4  (440.16, 0.50)   42
-scan_out[14]    output     south  Metal4  (450.24, 0.50)   43
-scan_out[15]    output     south  Metal4  (460.32, 0.50)   44
+kp_tdata[59]    output     west   Metal3  (0.50, 1499.40)  96
+kp_tdata[60]    output     west   Metal3  (0.50, 1482.60)  97
+kp_tdata[61]    output     west   Metal3  (0.50, 1466.22)  98
+kp_tdata[62]    output     west   Metal3  (0.50, 1449.42)  99
+kp_tdata[63]    output     west   Metal3  (0.50, 1433.04)  100
+kp_tlast        output     west   Metal3  (0.50, 1416.24)  101
+kp_tvalid       output     west   Metal3  (0.50, 1399.86)  102
+kp_tready       input      west   Metal3  (0.50, 1383.06)  103
+apb_paddr[0]    input      west   Metal3  (0.50, 1366.68)  104
+apb_paddr[1]    input      west   Metal3  (0.50, 1349.88)  105
+apb_paddr[2]    input      west   Metal3  (0.50, 1333.50)  106
+apb_paddr[3]    input      west   Metal3  (0.50, 1316.70)  107
+apb_paddr[4]    input      west   Metal3  (0.50, 1300.32)  108
+apb_paddr[5]    input      west   Metal3  (0.50, 1283.52)  109
+apb_paddr[6]    input      west   Metal3  (0.50, 1267.14)  110
+apb_paddr[7]    input      west   Metal3  (0.50, 1250.34)  111
+apb_paddr[8]    input      west   Metal3  (0.50, 1233.96)  112
+apb_paddr[9]    input      west   Metal3  (0.50, 1217.16)  113
+apb_paddr[10]   input      west   Metal3  (0.50, 1200.36)  114
+apb_paddr[11]   input      west   Metal3  (0.50, 1183.98)  115
+apb_psel        input      west   Metal3  (0.50, 1167.18)  116
+apb_penable     input      west   Metal3  (0.50, 1150.80)  117
+apb_pwrite      input      west   Metal3  (0.50, 1134.00)  118
+apb_pwdata[0]   input      west   Metal3  (0.50, 1117.62)  119
+apb_pwdata[1]   input      west   Metal3  (0.50, 1100.82)  120
+apb_pwdata[2]   input      west   Metal3  (0.50, 1084.44)  121
+apb_pwdata[3]   input      west   Metal3  (0.50, 1067.64)  122
+apb_pwdata[4]   input      west   Metal3  (0.50, 1051.26)  123
+apb_pwdata[5]   input      west   Metal3  (0.50, 1034.46)  124
+apb_pwdata[6]   input      west   Metal3  (0.50, 1018.08)  125
+apb_pwdata[7]   input      west   Metal3  (0.50, 1001.28)  126
+apb_pwdata[8]   input      west   Metal3  (0.50, 984.90)   127
+apb_pwdata[9]   input      west   Metal3  (0.50, 968.10)   128
+apb_pwdata[10]  input      west   Metal3  (0.50, 951.72)   129
+apb_pwdata[11]  input      west   Metal3  (0.50, 934.92)   130
+apb_pwdata[12]  input      west   Metal3  (0.50, 918.54)   131
+apb_pwdata[13]  input      west   Metal3  (0.50, 901.74)   132
+apb_pwdata[14]  input      west   Metal3  (0.50, 885.36)   133
+apb_pwdata[15]  input      west   Metal3  (0.50, 868.56)   134
+apb_pwdata[16]  input      west   Metal3  (0.50, 852.18)   135
+apb_pwdata[17]  input      west   Metal3  (0.50, 835.38)   136
+apb_pwdata[18]  input      west   Metal3  (0.50, 819.00)   137
+apb_pwdata[19]  input      west   Metal3  (0.50, 802.20)   138
+apb_pwdata[20]  input      west   Metal3  (0.50, 785.82)   139
+apb_pwdata[21]  input      west   Metal3  (0.50, 769.02)   140
+apb_pwdata[22]  input      west   Metal3  (0.50, 752.64)   141
+apb_pwdata[23]  input      west   Metal3  (0.50, 735.84)   142
+apb_pwdata[24]  input      west   Metal3  (0.50, 719.46)   143
+apb_pwdata[25]  input      west   Metal3  (0.50, 702.66)   144
+apb_pwdata[26]  input      west   Metal3  (0.50, 686.28)   145
+apb_pwdata[27]  input      west   Metal3  (0.50, 669.48)   146
+apb_pwdata[28]  input      west   Metal3  (0.50, 653.10)   147
+apb_pwdata[29]  input      west   Metal3  (0.50, 636.30)   148
+apb_pwdata[30]  input      west   Metal3  (0.50, 619.92)   149
+apb_pwdata[31]  input      west   Metal3  (0.50, 603.12)   150
+apb_prdata[0]   output     west   Metal3  (0.50, 586.74)   151
+apb_prdata[1]   output     west   Metal3  (0.50, 569.94)   152
+apb_prdata[2]   output     west   Metal3  (0.50, 553.56)   153
+apb_prdata[3]   output     west   Metal3  (0.50, 536.76)   154
+apb_prdata[4]   output     west   Metal3  (0.50, 519.96)   155
+apb_prdata[5]   output     west   Metal3  (0.50, 503.58)   156
+apb_prdata[6]   output     west   Metal3  (0.50, 486.78)   157
+apb_prdata[7]   output     west   Metal3  (0.50, 470.40)   158
+apb_prdata[8]   output     west   Metal3  (0.50, 453.60)   159
+apb_prdata[9]   output     west   Metal3  (0.50, 437.22)   160
+apb_prdata[10]  output     west   Metal3  (0.50, 420.42)   161
+apb_prdata[11]  output     west   Metal3  (0.50, 404.04)   162
+apb_prdata[12]  output     west   Metal3  (0.50, 387.24)   163
+apb_prdata[13]  output     west   Metal3  (0.50, 370.86)   164
+apb_prdata[14]  output     west   Metal3  (0.50, 354.06)   165
+apb_prdata[15]  output     west   Metal3  (0.50, 337.68)   166
+apb_prdata[16]  output     west   Metal3  (0.50, 320.88)   167
+apb_prdata[17]  output     west   Metal3  (0.50, 304.50)   168
+apb_prdata[18]  output     west   Metal3  (0.50, 287.70)   169
+apb_prdata[19]  output     west   Metal3  (0.50, 271.32)   170
+apb_prdata[20]  output     west   Metal3  (0.50, 254.52)   171
+apb_prdata[21]  output     west   Metal3  (0.50, 238.14)   172
+apb_prdata[22]  output     west   Metal3  (0.50, 221.34)   173
+apb_prdata[23]  output     west   Metal3  (0.50, 204.96)   174
+apb_prdata[24]  output     west   Metal3  (0.50, 188.16)   175
+apb_prdata[25]  output     west   Metal3  (0.50, 171.78)   176
+apb_prdata[26]  output     west   Metal3  (0.50, 154.98)   177
+apb_prdata[27]  output     west   Metal3  (0.50, 138.60)   178
+apb_prdata[28]  output     west   Metal3  (0.50, 121.80)   179
+apb_prdata[29]  output     west   Metal3  (0.50, 105.42)   180
+apb_prdata[30]  output     west   Metal3  (0.50, 88.62)    181
+apb_prdata[31]  output     west   Metal3  (0.50, 72.24)    182
+apb_pready      output     west   Metal3  (0.50, 55.44)    183
+apb_pslverr     output     west   Metal3  (0.50, 39.06)    184
+clk             input      south  Metal4  (35.04, 0.50)    1
+rst_n           input      south  Metal4  (45.12, 0.50)    2
+pclk            input      south  Metal4  (54.72, 0.50)    3
+preset_n        input      south  Metal4  (64.80, 0.50)    4
+tck             input      south  Metal4  (74.88, 0.50)    5
+trst_n          input      south  Metal4  (84.96, 0.50)    6
+tms             input      south  Metal4  (95.04, 0.50)    7
+tdi             input      south  Metal4  (105.12, 0.50)   8
+tdo             output     south  Metal4  (114.72, 0.50)   9
+tdo_en          output     south  Metal4  (124.80, 0.50)   10
+test_mode       input      south  Metal4  (134.88, 0.50)   11
+scan_en         input      south  Metal4  (144.96, 0.50)   12
+scan_in[0]      input      south  Metal4  (155.04, 0.50)   13
+scan_in[1]      input      south  Metal4  (165.12, 0.50)   14
+scan_in[2]      input      south  Metal4  (174.72, 0.50)   15
+scan_in[3]      input      south  Metal4  (184.80, 0.50)   16
+scan_in[4]      input      south  Metal4  (194.88, 0.50)   17
+scan_in[5]      input      south  Metal4  (204.96, 0.50)   18
+scan_in[6]      input      south  Metal4  (215.04, 0.50)   19
+scan_in[7]      input      south  Metal4  (225.12, 0.50)   20
+scan_in[8]      input      south  Metal4  (234.72, 0.50)   21
+scan_in[9]      input      south  Metal4  (244.80, 0.50)   22
+scan_in[10]     input      south  Metal4  (254.88, 0.50)   23
+scan_in[11]     input      south  Metal4  (264.96, 0.50)   24
+scan_in[12]     input      south  Metal4  (275.04, 0.50)   25
+scan_in[13]     input      south  Metal4  (285.12, 0.50)   26
+scan_in[14]     input      south  Metal4  (294.72, 0.50)   27
+scan_in[15]     input      south  Metal4  (304.80, 0.50)   28
+scan_out[0]     output     south  Metal4  (314.88, 0.50)   29
+scan_out[1]     output     south  Metal4  (324.96, 0.50)   30
+scan_out[2]     output     south  Metal4  (335.04, 0.50)   31
+scan_out[3]     output     south  Metal4  (345.12, 0.50)   32
+scan_out[4]     output     south  Metal4  (354.72, 0.50)   33
+scan_out[5]     output     south  Metal4  (364.80, 0.50)   34
+scan_out[6]     output     south  Metal4  (374.88, 0.50)   35
+scan_out[7]     output     south  Metal4  (384.96, 0.50)   36
+scan_out[8]     output     south  Metal4  (395.04, 0.50)   37
+scan_out[9]     output     south  Metal4  (405.12, 0.50)   38
+scan_out[10]    output     south  Metal4  (414.72, 0.50)   39
+scan_out[11]    output     south  Metal4  (424.80, 0.50)   40
+scan_out[12]    output     south  Metal4  (434.88, 0.50)   41
+scan_out[13]    output     south  Metal4  (444.96, 0.50)   42
+scan_out[14]    output     south  Metal4  (455.04, 0.50)   43
+scan_out[15]    output     south  Metal4  (465.12, 0.50)   44
 ==============  =========  =====  ======  ===============  =====
 
 .. Pin table end

@@ -492,12 +492,15 @@ A logic strip of about 280 um runs down the west side, next to the pins.
 The outline is derived from the measured cell area at 53% utilization. At RTL freeze it was
 2071.20 um wide by 3099.60 um tall. The BIST broadcast change after freeze (design review D5) added
 about 28,000 um2 of cells, so the outline was derived again from the starting cell area of
-1,243,393 um2: 2079.84 um wide by 3114.72 um tall, 6.478 mm2. Its channels were sized for routing
-rather than for cells. Each pair channel is 175 um tall, because it carries the pins of four macros
-and the wires that every wrapper shares, and the column channel is 100 um wide, because nets that
-join channels on different rows can only run north and south there or in the logic strip. The south
-channel is 100 um, the logic strip keeps the rest of the width (380.16 um), and a strip of about
-34 um is left along the north edge. The SRAM grid's Metal5 straps are 3 um wide every 40 um, which
+1,243,393 um2: 2079.84 um wide by 3114.72 um tall, 6.478 mm2. That outline is held. The RTL changes
+made after it (design review D7, D14 and D15) brought the starting cell area down to 1,211,958 um2,
+so the core is derived from that figure at 53% (2050.08 um by 3076.92 um), and the rest of the
+outline is a margin of 14.88 um on the west and east and 18.90 um on the north and south. The
+channels were sized for routing rather than for cells. Each pair channel is 175 um tall, because it
+carries the pins of four macros and the wires that every wrapper shares, and the column channel is
+100 um wide, because nets that join channels on different rows can only run north and south there
+or in the logic strip. The south channel is 100 um, the logic strip keeps the rest of the width
+(370.56 um), and a strip of about 19 um is left along the north edge of the core. The SRAM grid's Metal5 straps are 3 um wide every 40 um, which
 leaves most of Metal5 over the macros to signals.
 
 Each macro's input registers and read-data register sit in its channel. The orientation engine
