@@ -85,7 +85,8 @@ detailed route, and at 259e710, main's grid, in 15 minutes beside run 31 (the fl
 passed on each grid). A rehearsal at 562d35c, the ECO change, passed
 in 14 minutes beside run 31's finishing stage, and CI passed at 29c48da in 828 s. A rehearsal at
 f113af2, the core change, passed in 1045 s beside run 35's detailed route (floorplan check: core
-2050.08 x 3076.92 um, 55.9% at global placement). The commits after f113af2 change documents, run
+2050.08 x 3076.92 um, 55.9% at global placement), and one at a4edd05, with run 35's documents,
+passed in 943 s on a quiet machine. The commits after f113af2 change documents, run
 records, `runs/signoff.csv` and `signoff/pending`, and add and revert the ECO step of 50463fe, so
 the flow's files are those of f113af2. CI does not run the ECO.
 
