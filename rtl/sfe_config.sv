@@ -3,6 +3,7 @@
 module sfe_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
   input  logic        test_mode,
 
   input  logic        commit_req,
@@ -30,8 +31,8 @@ module sfe_config (
   logic load;
   logic active_clk;
   logic status_clk;
-  logic count_error;
-  logic error_clk;
+  logic restart;
+  logic [7:0] error_next;
 
   // Synchronize the commit request
   sfe_sync #(.WIDTH(1)) u_req_sync (
@@ -75,45 +76,44 @@ module sfe_config (
     end
   end
 
+  // Restart the counts after rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b1;
+    end else if (eof) begin
+      restart <= 1'b0;
+    end
+  end
+
+  // Count frames with errors, saturating
+  assign error_next = restart ? {7'd0, eof_error}
+                              : status_error_count + {7'd0, eof_error & (status_error_count != 8'hFF)};
+
   // Update the status at the end of a frame
+  // The status words and their toggle cross to pclk, so they take only status_rst_n, which is asserted
+  // while rst_n and preset_n are both asserted. A reset of either domain alone then changes nothing that
+  // the other domain sees, and rst_n only restarts the counts that the next end-of-frame record shows.
   sfe_clock_gate u_status_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (status_rst_n),
     .enable    (eof),
     .test_mode (test_mode),
     .gclk      (status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge status_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       status_toggle <= 1'b0;
       status_frame_count <= '0;
       status_kp_count <= '0;
       status_drop_count <= '0;
-    end else begin
-      status_toggle <= ~status_toggle;
-      status_frame_count <= status_frame_count + 16'd1;
-      status_kp_count <= eof_kp_count;
-      status_drop_count <= eof_drop_count;
-    end
-  end
-
-  // Count frames with errors, saturating
-  assign count_error = eof & eof_error & (status_error_count != 8'hFF);
-
-  sfe_clock_gate u_error_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (count_error),
-    .test_mode (test_mode),
-    .gclk      (error_clk)
-  );
-
-  always_ff @(posedge error_clk or negedge rst_n) begin
-    if (!rst_n) begin
       status_error_count <= '0;
     end else begin
-      status_error_count <= status_error_count + 8'd1;
+      status_toggle <= ~status_toggle;
+      status_frame_count <= restart ? 16'd1 : status_frame_count + 16'd1;
+      status_kp_count <= eof_kp_count;
+      status_drop_count <= eof_drop_count;
+      status_error_count <= error_next;
     end
   end
 

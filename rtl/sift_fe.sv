@@ -51,6 +51,17 @@ module sift_fe (
     .rst_n_out (core_rst_n)
   );
 
+  // Status reset
+  // The status handshake to pclk resets only while both rst_n and preset_n are asserted, as at power-up.
+  logic status_rst_n;
+
+  sfe_reset_sync u_status_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n | preset_n),
+    .test_mode (test_mode),
+    .rst_n_out (status_rst_n)
+  );
+
   // Configuration and status
   logic        commit_req;
   logic        commit_ack;
@@ -99,6 +110,7 @@ module sift_fe (
   sfe_config u_config (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .status_rst_n       (status_rst_n),
     .test_mode          (test_mode),
     .commit_req         (commit_req),
     .shadow_width       (shadow_width),

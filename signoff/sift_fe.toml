@@ -88,16 +88,16 @@ reason = "test_mode bypasses the reset synchronizers in capture; the tester hold
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_release.meta", "u_core_reset.u_release.q"]
+to = ["u_core_reset.u_release.meta", "u_core_reset.u_release.q", "u_status_reset.u_release.meta", "u_status_reset.u_release.q"]
 modes = ["func", "bist"]
-reason = "asynchronous assertion, release through the clk reset synchronizer"
+reason = "asynchronous assertion, release through the clk reset synchronizers (the core reset, and the status reset that is asserted while rst_n and preset_n are both asserted)"
 
 [[crossing]]
 scheme = "reset"
 from = ["preset_n"]
-to = ["u_apb_regs.u_reset_sync.u_release.meta", "u_apb_regs.u_reset_sync.u_release.q"]
+to = ["u_apb_regs.u_reset_sync.u_release.meta", "u_apb_regs.u_reset_sync.u_release.q", "u_status_reset.u_release.meta", "u_status_reset.u_release.q"]
 modes = ["func", "bist"]
-reason = "asynchronous assertion, release through the pclk reset synchronizer"
+reason = "asynchronous assertion, release through the pclk reset synchronizer, and through the clk status reset synchronizer together with rst_n"
 
 # Handshake bits
 [[crossing]]
