@@ -971,6 +971,37 @@ module sift_fe_tb;
         apb_expect(REG_ERROR_COUNT, 32'(errors_seen), what);
     endtask
 
+    // Read the four status registers once
+    task automatic read_status_words(output logic [31:0] values [4]);
+        logic [11:0] addresses [4] = '{REG_FRAME_COUNT, REG_KP_COUNT, REG_DROP_COUNT,
+                                       REG_ERROR_COUNT};
+        foreach (addresses[i])
+            apb_read(addresses[i], values[i]);
+    endtask
+
+    // Read the four status registers once and compare each with its expected word
+    task automatic expect_status_words(input logic [31:0] expected [4], input string what,
+                                       output logic [31:0] values [4]);
+        string names [4] = '{"FRAME_COUNT", "KP_COUNT", "DROP_COUNT", "ERROR_COUNT"};
+        read_status_words(values);
+        foreach (names[i])
+            if (values[i] !== expected[i])
+                fail($sformatf("%s: %s reads %0d (0x%08h), expected %0d (0x%08h)", what, names[i],
+                               values[i], values[i], expected[i], expected[i]));
+        note($sformatf("%s: FRAME_COUNT %0d, KP_COUNT %0d, DROP_COUNT %0d, ERROR_COUNT %0d (expected %0d, %0d, %0d, %0d)",
+                       what, values[0], values[1], values[2], values[3], expected[0], expected[1],
+                       expected[2], expected[3]));
+    endtask
+
+    // Status words of a closed frame, given the frames and error frames counted since rst_n
+    function automatic void frame_status_words(int frame, int frames, int errors_seen,
+                                               output logic [31:0] words [4]);
+        words[0] = 32'(frames);
+        words[1] = 32'(closed_frames[frame].eof[31:16]);
+        words[2] = 32'(closed_frames[frame].eof[47:32]);
+        words[3] = 32'(errors_seen);
+    endfunction
+
     // One full frame, with pixels every cycle or at the sensor's pace
     task automatic run_full_frame(int spacing, longint limit_cycles, string figure);
         longint frame_cycles;
@@ -1200,7 +1231,8 @@ module sift_fe_tb;
         check_status(1, 0, 0, "after the low-contrast frame");
     endtask
 
-    // Each reset alone in mid-traffic, then an access in the first cycle after its release
+    // Each reset alone in mid-traffic, then an access in the first cycle after its release, then the
+    // status registers across rst_n alone
     task automatic run_resets();
         bit          done;
         int          mismatches [2];
@@ -1366,6 +1398,8 @@ module sift_fe_tb;
             fail("rst_n release not sooner with test_mode high: its synchronizer is not bypassed");
         test_mode = 1'b0;
         apb_expect(REG_ID, BLOCK_ID, "ID after test_mode fell");
+
+        check_status_across_rst_n();
     endtask
 
     // Pulse preset_n and count pclk edges from its release to apb_pready
@@ -1409,6 +1443,121 @@ module sift_fe_tb;
         end
         if (pix_tready !== 1'b1)
             fail($sformatf("pix_tready low 200 clk edges after rst_n rose (test_mode %0d)", test_mode));
+    endtask
+
+    // Pulse rst_n alone off the clk edge, with no beat offered and the APB idle
+    task automatic core_reset_alone(int low_cycles);
+        if (beat_queue.size() > 0 || pix_tvalid)
+            fail("a pixel beat is offered at the rst_n pulse");
+        if (!preset_n || !trst_n)
+            fail("preset_n or trst_n low at the rst_n pulse");
+        @(posedge clk);
+        #2.3;
+        rst_n = 1'b0;
+        repeat (low_cycles) @(posedge clk);
+        #2.1;
+        rst_n = 1'b1;
+        note($sformatf("rst_n pulsed alone for %0d clk cycles", low_cycles));
+    endtask
+
+    // Status registers across rst_n alone: after one frame, after two frames, and while a frame's
+    // update is still crossing to pclk. Each frame after an rst_n has a record count unlike the frame
+    // before it, so that a stale KP_COUNT shows.
+    task automatic check_status_across_rst_n();
+        int          first;
+        int          started;
+        longint      handshake_cycle;
+        logic [31:0] expected [4];
+        logic [31:0] held [4];
+        logic [31:0] values [4];
+
+        first = eof_count;
+        started = first_beats.size();
+
+        // Start from an rst_n of its own
+        // Take the words as they stand as the reference: test_mode high above opened the status
+        // clock gates, so they hold no frame's counts.
+        note("status registers across rst_n alone");
+        read_status_words(held);
+        core_reset_alone(3);
+        repeat (20) @(posedge pclk);
+        expect_status_words(held, "20 pclk cycles after rst_n alone, before this part's frames", values);
+
+        // Send a repaired frame
+        note("queueing short_128x96");
+        commit_case("short_128x96");
+        queue_rows(TEXTURE, 128, 0, 39);
+        queue_line(TEXTURE, 40, 20, 19, 1'b0);
+        queue_rows(TEXTURE, 128, 41, 95);
+        mark_tail();
+        wait_frames(first + 1, 100_000);
+        check_frame(first, "short_128x96", 0, 1'b1);
+        repeat (20) @(posedge pclk);
+        frame_status_words(first, 1, 1, expected);
+        expect_status_words(expected, "after a repaired frame", held);
+
+        // Pulse rst_n after one frame
+        core_reset_alone(3);
+        repeat (20) @(posedge pclk);
+        expect_status_words(held, "20 pclk cycles after rst_n alone, one frame before it", values);
+
+        // Send a clean frame, then a dense one
+        commit_case("texture_192x104");
+        queue_case("texture_192x104");
+        queue_case("band_256x96");
+        while (first_beats.size() < started + 2)
+            @(posedge clk);
+        wait_commit_taken("first frame after rst_n");
+        expect_status_words(held, "first frame after rst_n started", values);
+        commit_case("band_256x96");
+        wait_frames(first + 2, 100_000);
+        check_frame(first + 1, "texture_192x104", 0);
+        repeat (20) @(posedge pclk);
+        frame_status_words(first + 1, 1, 0, expected);
+        expect_status_words(expected, "after one clean frame since rst_n", values);
+
+        // Wait for the dense frame
+        wait_frames(first + 3, 100_000);
+        check_frame(first + 2, "band_256x96", 1, 1'b0, 1'b1);
+        repeat (20) @(posedge pclk);
+        frame_status_words(first + 2, 2, 0, expected);
+        if (expected[2] == 0)
+            fail("no candidate dropped in the band, so DROP_COUNT is not tried across rst_n");
+        expect_status_words(expected, "after two frames since rst_n", held);
+
+        // Pulse rst_n after two frames
+        core_reset_alone(6);
+        repeat (20) @(posedge pclk);
+        expect_status_words(held, "20 pclk cycles after rst_n alone, two frames before it", values);
+
+        // Send one more frame
+        commit_case("texture_128x96");
+        queue_case("texture_128x96");
+        while (first_beats.size() < started + 4)
+            @(posedge clk);
+        wait_commit_taken("frame after the second rst_n");
+        expect_status_words(held, "frame after the second rst_n started", values);
+
+        // Pulse rst_n while its status crosses to pclk
+        // Look for the end-of-frame handshake at the falling edge, where it is stable, so that rst_n
+        // falls 2.3 ns after the second rising edge that follows the one taking the record.
+        tck_run = 1'b0;
+        do
+            @(negedge clk);
+        while (!(kp_tvalid && kp_tready && kp_tlast));
+        handshake_cycle = cycle;
+        repeat (2) @(posedge clk);
+        core_reset_alone(3);
+        if (eof_count != first + 4 || closed_frames[first + 3].eof_cycle != handshake_cycle)
+            fail("the handshake before the rst_n pulse was not the end-of-frame record of texture_128x96");
+        else
+            note($sformatf("rst_n fell 2 clk cycles after the end-of-frame record left at cycle %0d",
+                           handshake_cycle));
+        check_frame(first + 3, "texture_128x96", 0);
+        repeat (20) @(posedge pclk);
+        frame_status_words(first + 3, 1, 0, expected);
+        expect_status_words(expected, "20 pclk cycles after rst_n alone during the status update",
+                            values);
     endtask
 
     // Macro index of an instance name, as BIST_STATUS numbers them
