@@ -26,7 +26,7 @@ First review
      - high
      - Queues of 32, 16, 8 and 8 entries hold four octave rows at the design density of 8, 4, 2
        and 2 candidates a row. The engine needs about 130 cycles a keypoint.
-     - Bench run ``workload`` (dropped count 0 on the densest frame) and ``dense_band`` (a row
+     - Bench run ``workload`` (dropped count 0 on the workload frame at the design density) and ``dense_band`` (a row
        band denser than a queue: drops counted, every record in the model's set)
    * - R2
      - With a base scale near 1 pixel the level-4 kernel is cut at 1.3 sigma by the 11-row window
@@ -186,10 +186,13 @@ Implementation findings
        limit.
      - medium
      - Level 3 taps 0 4 11 29 52 64 52 29 11 4 0 (variance 2.586) in the model and in the RTL's
-       constants, so adjacent octaves overlap by about 3%. In steps of 2^(1/64) from 1.00 to 12.78
-       only sigma 1.31 is found nowhere, at a tie of DoG levels 1 and 2; a finer probe finds holes
-       of the same kind at 1.314 to 1.316 and 4.692 to 4.732 (listed miss
-       ``test_blob_found_at_level_ties``, so D3 stays open for these ties). Blobs of 1.69 to
+       constants, so adjacent octaves overlap for the test's blob (amplitude 160 on 64). In steps
+       of 2^(1/64) from 1.00 to 12.78 only sigma 1.31 is found nowhere, at a tie of DoG levels 1
+       and 2; a finer probe finds holes of the same kind at 1.314 to 1.316 and 4.692 to 4.732
+       (listed miss ``test_blob_found_at_level_ties``). Weaker blobs leave holes at octave
+       boundaries as well (100 on 60: 6.42 to 6.47; 40 on 120: 1.73 to 1.77, 1.86, 3.25 to 3.29
+       and 6.34 to 6.35), measured misses listed in the verification document's scale test. D3
+       stays open for the ties and the boundary holes. Blobs of 1.69 to
        1.71, 3.20 to 3.27, 6.19 and 6.39 to 6.46 are found in two octaves. The model tests
        ``test_no_blob_in_two_octaves`` (sigma 6.35 in octaves 2 and 3) and ``test_densities``
        (17 candidates in four octave-1 rows of the workload frame) now fail and are listed.
@@ -451,6 +454,18 @@ Implementation findings
        round's estimate put at +0.428 ns and its extraction at +0.801 ns, so 6e6e39e reverts it.
      - Run 35's sign-off (clocks 42 of 44) and ``make checks`` (ir_bist). Open (pending rows
        sift_fe:clocks and ir_bist)
+   * - D22
+     - A pulse of rst_n alone after an odd number of frames cleared FRAME_COUNT, KP_COUNT,
+       DROP_COUNT and ERROR_COUNT. rst_n reset the status toggle with the status words, and when
+       the toggle was 1 its reset reached the pclk side as a toggle edge, which copied the cleared
+       words.
+     - high
+     - The status words and their toggle take a clk reset of their own, asserted only while
+       rst_n and preset_n are both asserted. rst_n sets a restart flag, so the next end-of-frame
+       record writes the counts since rst_n. The other crossings (commit request and acknowledge,
+       BIST start and done) are levels whose reset starts nothing on the other side.
+     - Bench run ``resets`` (status registers across rst_n alone after one and two frames, and
+       during a status update), which fails on the earlier RTL
 
 Review of the changed clocking and kernels
 ------------------------------------------

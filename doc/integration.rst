@@ -100,6 +100,7 @@ Clocks
 
 The block has three clocks. They are asynchronous to each other in functional use, and every
 crossing inside the block is synchronized, so the chip needs no timing relation between them.
+Each clock can run at any frequency up to its rated one, in any ratio to the others.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,11 @@ Resets
      - direct, timed as recovery against the rising tck edge with half a tck period of input delay
 
 Each reset acts on its own domain only, so no order between the three is required, and any of
-them can be asserted while the others are released. The synchronized releases need clk or pclk
+them can be asserted while the others are released. The status handshake from clk to pclk has a
+clk synchronizer of its own (``u_status_reset``), which is asserted only while rst_n and preset_n
+are both asserted. Neither reset alone changes what the other domain sees, and the handshake
+needs no reset order at power-up, because the pclk side takes the level it finds at its own
+release and the first end-of-frame record after rst_n writes every status word. The synchronized releases need clk or pclk
 running, and the first access after a release is served normally. Because trst_n is not
 synchronized, its release must meet the block's recovery check: drive it from a register on tck,
 or hold tck still while it rises. In capture mode test_mode bypasses the reset synchronizers, so

@@ -152,7 +152,8 @@ correctly. Each repaired frame closes with the error flag in its end-of-frame re
      - The rest of the line is filled with zero pixels; error
    * - A line has no tlast on beat W/4
      - The line ends there; the following beats are accepted and discarded up to and including the
-       next beat with tlast; error
+       next beat with tlast; error. On the frame's last line the following beats are excess beats
+       (last row). A beat with tuser among them is an early tuser
    * - tuser on a beat before the frame's last line is complete
      - The beat is accepted and held inside the block, and pix_tready goes low. The missing pixels
        of the frame are filled with zeros, the frame closes with the error flag, and the held beat
@@ -162,7 +163,8 @@ correctly. Each repaired frame closes with the error flag in its end-of-frame re
      - Held by pix_tready low until the end-of-frame record leaves, then discarded as beats without
        tuser while idle
 
-While a BIST run is in progress, or rst_n is asserted, pix_tready is low.
+While a BIST run is in progress, or rst_n is asserted, pix_tready is low. Up to two beats accepted
+as a run starts are held, and their frame starts when the run has ended.
 
 Keypoint stream
 ---------------
@@ -281,8 +283,13 @@ FRAME_SIZE and CONTRAST are staging registers, written at any time, and read bac
 A commit copies them into the shadow set and makes the commit pending. The core takes the shadow
 set when the next frame starts, before it processes that frame's first beat, and the commit then
 stops being pending. A frame therefore runs on one configuration, the one committed before it started.
+A commit completed at least one clk cycle before a frame's first beat is accepted is taken by
+that frame, and one completed later is not. A held first beat (an early tuser, or beats held over
+a BIST run) starts its frame when the frame or run that held it has ended, and that frame takes a
+commit completed before then.
+
 The status registers are updated when a frame's end-of-frame record leaves, and reach the pclk
-domain a few pclk cycles later.
+domain within five pclk cycles.
 
 Resets
 ------
@@ -299,10 +306,13 @@ Each reset acts on its own domain only.
        clear, and the active configuration returns to 1280 x 800 and contrast 0x040. A BIST run
        stops and its result clears. pix_tready and kp_tvalid are low while rst_n is asserted and
        until its synchronized release. A pending commit stays pending and is taken at the next
-       frame start.
+       frame start. A commit that a frame took fewer than five pclk cycles before rst_n can stay
+       pending, and the next frame then takes it again. The status registers keep their values
+       until the next end-of-frame record, which shows the counts since rst_n.
    * - preset_n
      - Staging registers return to their reset values, a pending commit is withdrawn, and the
-       status copies clear. The shadow set keeps its contents, so a core that is taking it at that
+       status copies clear and stay 0 until the next end-of-frame record, also when one left while
+       preset_n was asserted. The shadow set keeps its contents, so a core that is taking it at that
        moment takes a whole committed set. apb_pready is low while preset_n is asserted.
    * - trst_n
      - The TAP controller goes to Test-Logic-Reset and IDCODE is selected. The BIST start request
@@ -333,7 +343,9 @@ is high only in Shift-IR and Shift-DR.
    * - BIST_CTRL
      - 0010
      - 1 bit, the BIST start request. A run starts when the request goes from 0 to 1 and no frame
-       is in flight; a request made during a frame waits for its end
+       is in flight; a request made during a frame waits for its end. A request made during a
+       frame starts a run at the frame's end even if it is cleared before then. A request that
+       rises during a run starts nothing
    * - BIST_STATUS
      - 0011
      - 156 bits, shifted out from bit 0: bit 0 done, bit 1 pass, bits 2..15 fail of macros 0 to 13,

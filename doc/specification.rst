@@ -97,11 +97,14 @@ than DoG level 0. The two limits fall at the same scale when levels 2, 3 and 4 o
 scales of levels 0, 1 and 2 of octave k+1. In octave-k pixels this needs
 var_3 = var_2 + 4 var_1 = 2.5625 and var_4 = 5 var_2 = 5.469, with the variances of levels 1 and 2
 in the table. At exactly these values rounding decides whether a blob at the limit is found, so
-level 3 is given 2.586, above both its nominal 2.52 and the 2.5625 that the meeting needs. This raises the upper limit of octave k about
-3% in scale above the lower limit of octave k+1. The margin depends on the shape of the taps as well
-as on their variance, so it is measured (section Scale test of *SIFT front end verification*) rather
-than derived. More variance at level 4 would lower the limit again, so level 4 stays at 5.383. A blob
-near a limit can therefore be found in two octaves.
+level 3 is given 2.586, above both its nominal 2.52 and the 2.5625 that the meeting needs. The two
+limits then lie close together, but their order depends on the blob. The DoG values at the centre
+are integers, and one rounding step can move both limits at once, so where each limit falls
+depends on the blob's contrast as well as on the taps. A strong blob (amplitude 160 on a background
+of 64) near a limit is found in two octaves, while weaker blobs leave narrow holes at some
+boundaries, where a blob is found in no octave. The limits are measured (section Scale test of
+*SIFT front end verification*) rather than derived. More variance at level 4 would lower the upper
+limit, so level 4 stays at 5.383.
 
 The vertical derivative kernel gives d/dy of level 2 from the same window:
 dg[i] = g_2[i-1] - g_2[i+1], which is ``0 -2 -15 -60 -83 0 83 60 15 2 0`` for i = -5..5.
@@ -249,7 +252,10 @@ scheduler picks the octave of the next row step.
 A column of levels leaves the Gaussian datapath nine cycles after its input column enters: one
 cycle in the vertical filter and eight in the horizontal filter, which folds, weights and adds the
 taps in separate register stages. The DoG row store issues its reads from a copy of the column
-stream delayed by five cycles, four cycles ahead of the levels.
+stream delayed by five cycles, four cycles ahead of the levels. The gradient sample of column x is
+written into the gradient ring 18 to 21 cycles after input column x enters (21, 20, 19 and 18
+cycles for x mod 4 = 0 to 3), because the horizontal difference waits for column x+1 and four
+samples are written as one word.
 
 Keypoint density
 ^^^^^^^^^^^^^^^^
@@ -258,7 +264,10 @@ A candidate found in DoG row y waits until gradient row y+4 is written, about th
 its octave (about 5,300 cycles in octave 0). The queues hold four octave rows of candidates at the
 design density of 8, 4, 2 and 2 candidates per row of octaves 0 to 3. The engine needs at most
 about 130 cycles a keypoint, so it keeps up with that density (octave 0's row step takes about
-1,290 cycles). The workload run reports the dropped count on the densest frame.
+1,290 cycles). A record leaves within 160 cycles of the last gradient sample of its window (row
+y+4, column x+4) being written, when no other keypoint is waiting or being oriented and kp_tready
+is high. The workload run reports the dropped count on the workload frame, which is at the
+design density.
 
 Frame time
 ^^^^^^^^^^
@@ -267,7 +276,10 @@ The frame time is counted from a frame's first pixel beat to its end-of-frame re
 offered at four a beat on every cycle and pix_tready the only throttle. A row step costs its width
 in cycles plus a gap of at least 8 cycles, in which the horizontal filter drains with clamped
 columns. 1,360,000 pixel cycles, 1,500 gaps and the first rows' fill fit in 1,450,000 cycles with
-about 50,000 cycles left for keypoint stalls. The sensor's own pace (1.5 clk cycles a pixel) would
+about 50,000 cycles left for keypoint stalls. The figure holds for content at or below the design
+density of section Keypoint density. Denser content stalls the row steps under scheduling rule 3
+and takes longer (a lattice with a candidate at every fourth pixel, 1280 x 800, took 1,647,901
+cycles). The sensor's own pace (1.5 clk cycles a pixel) would
 take 1,536,000 cycles for octave 0 alone, so the vision interconnect buffers lines ahead of the
 block, and a sensor-paced frame is held only to the 60 frames/s period of 1,800,000 cycles.
 

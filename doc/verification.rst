@@ -580,13 +580,43 @@ that each tested level finds, in octave-0 pixels, for both sets of taps:
 
 Before D3 the sweep found blobs of 1.55 to 1.67, 2.90 to 3.16 and 5.74 to 6.32 (except 6.19) in no
 octave, and a blob of 4.98, where DoG levels 1 and 2 of octave 2 are equal at the centre. Nearly the
-same gaps appear in floating point. With the current taps adjacent octaves overlap, and blobs of 1.69 to
-1.71, 3.20 to 3.27, 6.19 and 6.39 to 6.46 are found in two octaves. In that sweep the only blob
+same gaps appear in floating point. With the current taps adjacent octaves overlap for this blob,
+and blobs of 1.69 to 1.71, 3.20 to 3.27, 6.19 and 6.39 to 6.46 are found in two octaves. In that sweep the only blob
 found nowhere is 1.31, where DoG levels 1 and 2 of octave 0 are both -549 at the centre, so
 neither is a strict extremum. A finer probe finds two such holes at ties between DoG levels, sigma
 1.314 to 1.316 and 4.692 to 4.732 (about 0.9% wide), which the coverage sweep of 2% steps passes
 over. Such a tie can occur wherever two tested levels meet. A blob near 1.1 pixels also gives records on a ring 3 pixels
 from its centre, and one of 1.34 on a ring 4 pixels from it, all in octave 0.
+
+The blob of the tests above is a strong one. A sweep of the reference model at commit 7303fec
+with two weaker blobs, and the test's blob again, in steps of 0.001 from 1.0 to 12 (0.0001 around
+each hole, 0.0002 over every boundary and tie region), finds holes at the octave boundaries as well
+as at the level ties. It is not one of the model tests. Blobs of the following sigma are found in
+no octave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blob
+     - At octave boundaries
+     - At level ties within an octave
+   * - 160 on 64 (the tests' blob)
+     - none
+     - 1.313 to 1.317, 2.413 to 2.415, 2.422 to 2.428, 4.690 to 4.733 (three pieces), 9.498 to
+       9.500
+   * - 100 on 60
+     - 6.416 to 6.473 (octaves 2 and 3)
+     - 1.303 to 1.313, 1.318 to 1.323, 4.669 to 4.734, 9.401 to 9.525 (three pieces)
+   * - 40 on 120
+     - 1.730 to 1.769 and 1.855 to 1.864 (octaves 0 and 1), 3.248 to 3.292 (octaves 1 and 2),
+       6.338 to 6.352 (octaves 2 and 3)
+     - 1.004 to 1.010, 1.311 to 1.318, 2.444 to 2.446, 4.729 to 4.808, 9.464 to 9.580
+
+At a boundary hole octave k's level 2 has lost to its level 3, and octave k+1's level 1 ties with
+or loses to its level 0, both within one rounding step of the DoG values at the centre. These holes
+are measured misses, and design review D3 stays open for them and for the ties. The level-tie
+holes near 2.42 and 9.50 of the tests' blob are narrower than the coverage sweep's 2% steps and are
+not in ``test_blob_found_at_level_ties`` either.
 
 Three model tests fail with the current taps and are kept as listed misses:
 
@@ -615,8 +645,8 @@ table says otherwise, that the records of every frame equal the expected file as
      - Finding
    * - workload
      - workload, pixels offered every cycle, kp_tready always 1
-     - Every record of the densest frame, no drops, frame cycles (goal 1,450,000). It is also the
-       power workload
+     - Every record of the workload frame at the design density, no drops, frame cycles (goal
+       1,450,000). It is also the power workload
      -
    * - sensor
      - workload, one beat every 6 cycles
@@ -654,11 +684,20 @@ table says otherwise, that the records of every frame equal the expected file as
        expected set, records plus dropped equal N
      -
    * - resets
-     - texture_128x96
+     - texture_128x96, texture_192x104, short_128x96, band_256x96
      - Each reset alone in mid-traffic, and an access in the first cycle after its release. With
        test_mode high, apb_pready and pix_tready rise fewer cycles after preset_n and rst_n than
-       with it low, because the reset synchronizers are bypassed, and apb_pready falls at once
-     -
+       with it low, because the reset synchronizers are bypassed, and apb_pready falls at once.
+       The four status registers keep their values across rst_n alone after one frame (a
+       repaired one, so ERROR_COUNT is 1) and after two (the second with drops), each read 20
+       pclk cycles after the pulse and again once the next frame has started. The next frame's
+       record then shows the counts since rst_n. An rst_n pulse 2 clk cycles after an
+       end-of-frame record leaves still lets that record's counts reach the registers
+     - Weaknesses: the registers are read at those points, not watched throughout the frame,
+       and the pulse during a status update is tried at one offset. A pulse after one frame
+       holds a nonzero ERROR_COUNT, and DROP_COUNT is nonzero only across the pulse after two
+       frames. rst_n with preset_n, preset_n around an end-of-frame record, and the counters'
+       saturation and wrap are not tried
    * - bist
      - none
      - March C- and the functional-port pass through the TAP, BIST cycles (goal 11,999). TMS is
@@ -698,13 +737,16 @@ The findings that the plan covers are:
 Mutants that survive
 --------------------
 
-``make function`` in the CI rehearsal at a4e1d88 caught 28 of 30 mutants over all modules and
-18 of 20 in control logic, above the bars of 26 and 14. The survivors 26, 27, 91 and 96 are the
-same changes as 26, 27, 92 and 98 at 0e1c4db, numbered anew by the draw after the BIST engine's
-change for design review D14. Traced through the RTL, none of the four changes an output of the
-block, so no run of the testbench can catch them. Only 91 is backed by a proof, run on the BIST
-engine as it was before D14. The engine after D14 was proved equal to that one on every output,
-but the mutant itself was not proved again. 26, 27 and 96 rest on the trace below:
+The sign-off command's mutants check (the checks of ``make function``), run on the RTL of 7303fec
+with the bench that checks the status registers in run ``resets``, caught 29 of 30 mutants over all modules
+and 18 of 20 in control logic, above the bars of 26 and 14. The check proved one more mutant
+equivalent and set aside 27, the horizontal filter's level register without its reset, by its own
+rule and without proof. The survivors 28, 91 and 96 are the same changes as 27, 91 and 96 of the
+draw at a4e1d88, where 26 was the mutant now set aside. Traced through the RTL, none of them
+changes an output of the block, so no run of the testbench can catch them. Only 91 is backed by a
+proof, run on the BIST engine as it was before D14. The engine after D14 was proved equal to that
+one on every output, but the mutant itself was not proved again. 27, 28 and 96 rest on the trace
+below:
 
 .. list-table::
    :header-rows: 1
@@ -712,14 +754,14 @@ but the mutant itself was not proved again. 26, 27 and 96 rest on the trace belo
    * - Mutant
      - Change
      - Why no run catches it
-   * - 26
+   * - 27 (set aside)
      - The horizontal filter's level register loses its reset (rtl/sfe_hfilter.sv)
      - The register loads on every clk edge, and while the reset holds it loads 0, because the
        part sums and the held outer pair of level 4 that it adds are all reset. The core reset is
        released two clk edges after rst_n rises, so the register is 0 at release with or without
        its reset. Only with test_mode high, which bypasses the reset synchronizer, can an rst_n
        pulse between two clk edges leave an old value for one cycle, and no valid flag is set then
-   * - 27
+   * - 28
      - The DoG unit's tail term stuck at 0 in ``in_valid || tail`` (rtl/sfe_dog.sv)
      - The term lets the unit count on through the short last word of a row (the last W_k mod 5
        columns) and write it to the row store. Without it that word keeps an older row's values.

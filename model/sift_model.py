@@ -12,7 +12,8 @@ DOG_MAX = 2047
 
 # Gaussian taps, i = -5..5
 # Level 3 carries a little more variance than level 2 plus four times level 1, so that it
-# reaches the next octave's level-1 scale and adjacent octaves overlap rather than leave a gap.
+# reaches the next octave's level-1 scale. Adjacent octaves then overlap for a strong blob, but a
+# weak one can still fall into a narrow hole at an octave boundary.
 KERNELS = {
     1: (0, 0, 0, 1, 43, 168, 43, 1, 0, 0, 0),
     2: (0, 0, 2, 15, 62, 98, 62, 15, 2, 0, 0),

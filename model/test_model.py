@@ -329,9 +329,9 @@ def test_level2_blob():
         check_level2_blob(sigma, octave)
 
 
-# Listed miss: the fixed level-3 kernel gives adjacent octaves about 3% of overlap, so a blob of sigma 6.35 is
-# found in octaves 2 and 3
-@pytest.mark.xfail(strict=True, reason="octaves overlap by about 3% since the level-3 kernel fix")
+# Listed miss: with the fixed level-3 kernel adjacent octaves overlap for this blob, so a blob of sigma 6.35
+# is found in octaves 2 and 3
+@pytest.mark.xfail(strict=True, reason="octaves overlap for this blob since the level-3 kernel fix")
 def test_no_blob_in_two_octaves():
     check_one_octave([2 ** (i / 6) for i in range(0, 22)])
 

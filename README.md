@@ -41,7 +41,7 @@ Figures come from the run named in each row; the run records are in `runs/`.
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Frame time, densest frame, pixels every cycle | under 1,450,000 cycles | 1,381,791 cycles (bench_frame_cycles in run 35's sign-off) | f113af2, run 35 |
+| Frame time, workload frame at the design density, pixels every cycle | under 1,450,000 cycles | 1,381,791 cycles (bench_frame_cycles in run 35's sign-off) | f113af2, run 35 |
 | Sensor-paced frame | under 1,800,000 cycles | 1,553,863 cycles (bench_sensor_frame_cycles) | f113af2, run 35 |
 | BIST, start to done | under 12,000 cycles | 10,443 cycles (bench_bist_cycles; one poll is 27 cycles) | f113af2, run 35 |
 | Bench runs | all pass, under 40 s together | 17 of 17 bench items pass; 35.4 s of RTL simulation (rtl_simulation_s in run 35's sign-off) | f113af2, run 35 |
