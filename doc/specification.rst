@@ -401,7 +401,10 @@ Clocks, resets and modes
 The three clocks are asynchronous in functional use. Configuration moves from pclk to clk as held
 registers taken at frame start behind a synchronized request, status moves back the same way, and
 BIST start and results cross between tck and clk the same way. Each domain has its own active-low
-reset. rst_n and preset_n are asserted asynchronously and released through a synchronizer. trst_n
+reset. rst_n and preset_n are asserted asynchronously and released through a synchronizer. The
+status words and their toggle, which cross to pclk, have a clk synchronizer of their own that is
+asserted only while rst_n and preset_n are both asserted, and rst_n alone restarts the counts that
+the next end-of-frame record writes. trst_n
 resets the TAP controller and instruction register directly, and its release is timed as a
 recovery check against tck, because JTAG has no wait state and a synchronized release would lose
 the first TMS edges.
