@@ -465,7 +465,8 @@ Implementation findings
        record writes the counts since rst_n. The other crossings (commit request and acknowledge,
        BIST start and done) are levels whose reset starts nothing on the other side.
      - Bench run ``resets`` (status registers across rst_n alone after one and two frames, and
-       during a status update), which fails on the earlier RTL
+       during a status update), which fails on the earlier RTL. Open until a layout of 7303fec
+       is signed off (run 37 was stopped in its ECO)
 
 Review of the changed clocking and kernels
 ------------------------------------------

@@ -9,7 +9,9 @@ described in *SIFT front end interface*, the scan and BIST procedures in *Test d
 
 Figures marked *run 35* were measured on the final layout of run 35 (one ``make signoff`` of
 f113af2 from an empty build folder; run record *Core derived inside the held outline, one clean
-make signoff*), from its hand-off views, its ``make checks`` and its sign-off run.
+make signoff*), from its hand-off views, its ``make checks`` and its sign-off run. That layout
+predates the status registers' own reset of section Resets (commit 7303fec), and no layout of the
+present RTL has been finished, so the hand-off views are of f113af2.
 Every other figure is a requirement of *SIFT front end specification*.
 
 Outline and orientation

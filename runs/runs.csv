@@ -94,3 +94,4 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 34_outline_53,29c48da,2026-12-24,eco,-0.591,-1.74,0.022,0,0,1469045,65.0,"probe: 29c48da with cell_area_plan 1211958 um2 (run 31's measured starting cell area), outline derived again: die 2070.24 x 3099.60 um; FLOW_THREADS=4 BACK_THREADS=4 beside run 33; starting utilization 52.85% (make utilization, PASS); global route 0 overflow, setup +0.057 ns after repair; ir_bist at the global route VSS 1.687%; detailed route 0 violations, finishing stage 0; stopped at 17:18 in its ECO's first func round (figures of that round's extraction) so that run 33 had the machine"
 35_core_inside_outline,f113af2,2026-12-25,signoff,0.074,0.00,0.016,0,0,1466015,64.9,"one make signoff of f113af2 from an empty build folder (03:41 to 08:31); die held at 2079.84 x 3114.72 um, core 2050.08 x 3076.92 um from run 31's starting cell area; starting utilization 52.84% (PASS); detailed route 0 violations after 14 passes (7832 s); ECO 4 func rounds; SIGNOFF FAIL, 27 passed, failed clocks (clk port skew 0.5043 ns against 0.5 at slow in func and bist); setup_slack_ns 0.0745, hold_slack_ns 0.0156, power 103.44 mW; make checks: all pass except ir_bist (VSS 2.408% at one rail stub)"
 36_port_leaf_lift,50463fe,2026-12-25,eco,,,,,,,,"probe from run 35's finishing stage: late port leaves moved one stage up the clock tree in the capture round; estimate +0.428 ns, next extraction +0.801 ns (clk port registers at slow, was +0.507); stopped in the shift round, reverted by 6e6e39e"
+37_status_reset,4341c2e,2026-12-25,eco,-0.924,-5.15,0.030,0,0,1449022,64.1,"one make signoff of 4341c2e (RTL of 7303fec, status registers reset on their own) from an empty build folder, started 12:44:54; placed func WNS -0.462 ns (slow, ideal); starting utilization 52.83% (make utilization, PASS); global route 0 overflow, setup -0.047 ns after repair; detailed route 8 violations, finishing stage 0 after 3 rounds; figures of the ECO extraction before its first func repair; stopped in that round's routing call (pass 5 took 51 minutes on one thread, 56 violations) because sign-off could not end in the time left"

@@ -9,12 +9,19 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/35_final.png" width="240" alt="sift_fe final layout, run 35">
 
-**Status: not signed off.** Run 35 is one `make signoff` of f113af2 in a fresh clone with an
-empty build folder: synthesis to GDS, the ECO, the hand-off views, the sign-off run and the
-project's own checks, without a break (runs/35_core_inside_outline.rst). f113af2 keeps the die
-at the outline held since RTL freeze and derives the core inside it from the measured cell area,
-so starting utilization now passes (52.84%). Two items miss on run 35's layout, both by a small
-margin, and both stand in `signoff/pending`:
+**Status: not signed off.** The RTL at main (since 7303fec) has not been laid out to the end.
+7303fec gives the status registers and their handshake a reset of their own, so that rst_n alone
+leaves FRAME_COUNT, KP_COUNT, DROP_COUNT and ERROR_COUNT as they are until the next end-of-frame
+record (design review D22). Bench run `resets` checks it and fails on the RTL before 7303fec.
+Run 37, one `make signoff` of 4341c2e from an empty build folder, reached the ECO's first func
+round and was stopped there: its routing call spent 51 minutes on one pass, on one thread, and the
+sign-off run could not end in the time left (runs/37_status_reset.rst). Its figures up to that
+point are in the table below. The hand-off views, the integration notes and the test description
+still describe run 35's layout, of f113af2, which does not hold 7303fec's status reset.
+
+Run 35, one `make signoff` of f113af2 in a fresh clone with an empty build folder
+(runs/35_core_inside_outline.rst), is the last layout that went through sign-off. Two items missed
+on it, both by a small margin, and both stand in `signoff/pending`:
 
 - Sign-off `clocks`: port skew of clk at slow is 0.5043 ns against 0.5 ns in func and bist, on 7
   of 301 port registers, the pixel input's beat registers in the north-west corner. Sign-off
@@ -25,15 +32,14 @@ margin, and both stand in `signoff/pending`:
 
 Every other sign-off group and every other project check passed on run 35, among them slack
 (84 of 84; setup_slack_ns +0.0745, hold_slack_ns +0.0156), electrical (37 of 37), DRC, LVS, antenna,
-IR on the workload and gatesim. Run 33's layout (the core derived at freeze, 29c48da) signed off
-but missed starting utilization (51.49%). Run 36 (probe) tried a fix of the port skew in the ECO
-and made it worse, and 6e6e39e reverts it. Release 1.0 has not been made.
+IR on the workload and gatesim. Run 36 (probe) tried a fix of the port skew in the ECO and made it
+worse, and 6e6e39e reverts it.
 
-Issue 10 (closure) stays open on these two items. Issue 11 stays open for release 1.0, which
-waits for the design to be signed off. The views, the integration notes and the test description
-describe run 35's layout.
+Open: the layout and sign-off of main's RTL, the two misses above, the placed func WNS of run 37
+(-0.462 ns against -0.46 ns), the scale-space holes at boundary contrasts (design review D3), and
+release 1.0, which waits for the design to be signed off.
 
-RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7) and the changes of D14 and D15 are RTL changes after freeze, each made for a finding and listed in the review.
+RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7), the changes of D14 and D15 and the status reset of D22 are RTL changes after freeze, each made for a finding and listed in the review.
 
 ## Targets and results
 
@@ -44,18 +50,18 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Frame time, workload frame at the design density, pixels every cycle | under 1,450,000 cycles | 1,381,791 cycles (bench_frame_cycles in run 35's sign-off) | f113af2, run 35 |
 | Sensor-paced frame | under 1,800,000 cycles | 1,553,863 cycles (bench_sensor_frame_cycles) | f113af2, run 35 |
 | BIST, start to done | under 12,000 cycles | 10,443 cycles (bench_bist_cycles; one poll is 27 cycles) | f113af2, run 35 |
-| Bench runs | all pass, under 40 s together | 17 of 17 bench items pass; 35.4 s of RTL simulation (rtl_simulation_s in run 35's sign-off) | f113af2, run 35 |
-| Coverage | 90% of lines and branches | 99.43% lines, 98.60% branches (sign-off coverage) | f113af2, run 35 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 (93.3%), 18 of 20 (90%) in control logic; the survivors change no output, as the verification document traces | f113af2, run 35 |
+| Bench runs | all pass, under 40 s together | 17 of 17 bench items pass at 4341c2e (CI rehearsal; 54 s of simulation beside run 37, over the target under that load); 35.4 s of RTL simulation on a quiet machine (rtl_simulation_s in run 35's sign-off, f113af2) | 4341c2e, CI rehearsal; f113af2, run 35 |
+| Coverage | 90% of lines and branches | 99.43% lines, 98.60% branches (sign-off coverage in `make function`) | 4341c2e, CI rehearsal |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 (90%) in control logic; the survivors change no output, as the verification document traces | 4341c2e, CI rehearsal |
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | a4e1d88, `make model-test` |
-| Cells | about 33,000 (estimate), at most 66,000 synthesized | 67,368 at synthesis; 56,311 without buffers and ties, which sign-off's size check counts against 66,000; 12,201 flops | f113af2, run 35 |
-| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2), held since RTL freeze; core 2050.08 x 3076.92 um; starting utilization 52.84% (pass); 57.0% of the rows beside the macros after placement | f113af2, run 35 `make checks` |
-| Placed func WNS, slow, ideal clocks | -0.46 ns or better | -0.179 ns | f113af2, run 35 |
-| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches; scan_sim and scan_chains pass on the final netlist | f113af2, run 35 `make checks` |
+| Cells | about 33,000 (estimate), at most 66,000 synthesized | 67,148 at synthesis; 56,233 without buffers and ties (synthesis log; run 35's sign-off size check counted 56,311 against 66,000); 12,204 flops | 4341c2e, run 37 |
+| Outline | 1.5:1, long side west, 53% starting utilization | 2079.84 x 3114.72 um (6.478 mm2), held since RTL freeze; core 2050.08 x 3076.92 um; starting utilization 52.83% (pass; 52.84% on run 35); 57.0% of the rows beside the macros after placement | 4341c2e, run 37 `make utilization` |
+| Placed func WNS, slow, ideal clocks | -0.46 ns or better | **miss**: -0.462 ns, TNS -7.87 ns; worst path from the BIST index to u_ring_mem_1's data register through a broadcast buffer with 4.67 ns of estimated wire (run 35: -0.179 ns) | 4341c2e, run 37 |
+| Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches; scan_chains passes on run 37's finishing-stage database; scan_sim passed on run 35's final netlist and was not run on run 37 | 4341c2e, run 37 `make scan_chains`; f113af2, run 35 |
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 2.202 ns slow, 0.975 ns fast on the final layout (`clock_offset`) | f113af2, run 35 |
-| Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.109 ns and +0.050 ns after the test modes' hold rounds | f113af2, run 35 |
-| Global route | no overflow | 0 overflow; after repair on the routes setup +0.014 ns, hold -0.067 ns (left to the ECO's hold rounds) | f113af2, run 35 |
-| Detailed routing | no violations | 0 after the detailed route's 14 passes, after the finishing stage and after every ECO round | f113af2, run 35 |
+| Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | 4341c2e, run 37 |
+| Global route | no overflow | 0 overflow; after repair on the routes setup -0.047 ns, hold -0.134 ns (left to the ECO) | 4341c2e, run 37 |
+| Detailed routing | no violations | 8 after the detailed route's 20 passes, 0 after the finishing stage's 3 rounds; the ECO was stopped in its first func round | 4341c2e, run 37 |
 | Hold buffers | under 10% of cell area | hold cells 27,221 um2 (1.9%) after the ECO; hold share 3.06% on the final layout (hold and other delay cells) | f113af2, run 35 |
 | Static IR on BIST activity | 2% per rail | **miss**: VSS 2.408% (28.9 mV) at five cells on one rail stub at the logic strip's east end, 1.92% elsewhere; VDD 1.733% (20.8 mV); 309 mW under BIST | f113af2, run 35 `make checks` |
 | Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 items, setup_slack_ns +0.0745, hold_slack_ns +0.0156 | f113af2, run 35 |
@@ -75,20 +81,12 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`bash .ci/run` in a clean clone with an empty HOME passed in 38 minutes at 6dd2f97, beside run
-24's ECO and run 20's sign-off run: design, bench (17 of 17 items; 89 s of simulation under that
-load, against the 40 s target), coverage and mutants, 16 model tests with 3 listed misses, the
-floorplan check and the early constraint checks. CI passed again at 18e599f, in 1902 s, and in
-rehearsals (clean clone, empty HOME, exit 0) at 6564869, at 2761ced in 14 minutes on a quiet
-machine, at 23d0c67, the grid change, in 30 minutes at the lowest priority beside run 29's
-detailed route, and at 259e710, main's grid, in 15 minutes beside run 31 (the floorplan check
-passed on each grid). A rehearsal at 562d35c, the ECO change, passed
-in 14 minutes beside run 31's finishing stage, and CI passed at 29c48da in 828 s. A rehearsal at
-f113af2, the core change, passed in 1045 s beside run 35's detailed route (floorplan check: core
-2050.08 x 3076.92 um, 55.9% at global placement), and one at a4edd05, with run 35's documents,
-passed in 943 s on a quiet machine. The commits after f113af2 change documents, run
-records, `runs/signoff.csv` and `signoff/pending`, and add and revert the ECO step of 50463fe, so
-the flow's files are those of f113af2. CI does not run the ECO.
+`bash .ci/run` in a clean clone with an empty HOME passed at 4341c2e in 1312 s, beside run 37's
+synthesis, placement, tree stage and global route: design, bench (17 of 17 items; 54 s of
+simulation under that load, against the 40 s target), coverage and mutants, 16 model tests with 3
+listed misses, the floorplan check and the early constraint checks. The commits after 4341c2e
+change documents, run records, `runs/signoff.csv` and `signoff/pending` only. CI does not run the
+ECO.
 
 | Target | What it does |
 |---|---|
@@ -109,15 +107,13 @@ Each stage writes its database under `build/` and runs again only when the conte
 or its command line changes. The flow uses 8 threads up to global routing and 14 for detailed
 routing, the finishing stage and the ECO (`FLOW_THREADS`, `BACK_THREADS`, `BACK_ROUTE_THREADS`);
 the detailed router repeats its result only at the same count. Run 35, `make signoff` from an
-empty build folder on this machine, took 4 hours 51 minutes in all: 23 minutes to the global
+empty build folder, took 4 hours 51 minutes in all: 23 minutes to the global
 route, 2 hours 11 minutes of detailed routing, 25 minutes for the finishing stage, 68 minutes for
 the ECO, 7 for the GDS, views and picture, and 37 minutes for the sign-off run, with the
-project's checks beside it (and a CI rehearsal beside the detailed route for 17 minutes). Run 33
-took 5 hours 21 minutes, 2 hours 24 minutes of it in detailed routing. In run 18, with nothing else on
-the machine at first, synthesis to the detailed route took 2 hours. Run 17 took about 7 hours for
-`make signoff` in all: 3 hours 20 minutes to the finishing stage, 2 hours for the ECO's three
-rounds, and an hour for the sign-off run. Run 20 reached the end of its finishing stage in 3 hours
-44 minutes beside two experiments at four threads each.
+project's checks beside it. Run 37 took 26 minutes to the global route, 83 minutes of detailed
+routing and 90 minutes for the finishing stage (three rounds), and its ECO's first func round had
+spent over 90 minutes when it was stopped, most of it in router passes that ran on one
+thread.
 
 ## Documents
 
