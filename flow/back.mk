@@ -46,10 +46,10 @@ $(BACK_BUILD)/7_repair.odb: $(BACK_BUILD)/7_3_shift.odb flow-force
 # Global route
 global-route: $(BACK_BUILD)/8_grt.odb
 $(BACK_BUILD)/8_1_grt.odb: $(BACK_BUILD)/7_repair.odb flow-force
-	@$(FLOW_STAMP) global_route $@ $< $(BACK_COMMON) flow/scripts/global_route.tcl -- \
+	@$(FLOW_STAMP) global_route $@ $< $(BACK_COMMON) flow/scripts/route_layers.tcl flow/scripts/global_route.tcl -- \
 	  env GRT_STEP=route $(BACK_OPENROAD) flow/scripts/global_route.tcl
 $(BACK_BUILD)/8_grt.odb: $(BACK_BUILD)/8_1_grt.odb flow-force
-	@$(FLOW_STAMP) global_route_repair $@ $< $(BACK_BUILD)/reports/grt_congestion.rpt $(BACK_COMMON) flow/scripts/global_route.tcl -- \
+	@$(FLOW_STAMP) global_route_repair $@ $< $(BACK_BUILD)/reports/grt_congestion.rpt $(BACK_COMMON) flow/scripts/route_layers.tcl flow/scripts/global_route.tcl -- \
 	  env GRT_STEP=repair GRT_ACCEPT_OVERFLOW=$(GRT_ACCEPT_OVERFLOW) $(BACK_OPENROAD) flow/scripts/global_route.tcl
 
 # Detailed route
@@ -67,7 +67,7 @@ $(BACK_BUILD)/10_finish.odb: $(BACK_BUILD)/9_route.odb flow-force
 # Last repairs on the routed layout
 eco: $(BACK_FINAL)/sift_fe.odb
 $(BACK_FINAL)/sift_fe.odb: $(BACK_BUILD)/10_finish.odb flow-force
-	@$(FLOW_STAMP) eco $@ $< $(BACK_COMMON) flow/scripts/port_clocks.tcl flow/scripts/eco.tcl -- \
+	@$(FLOW_STAMP) eco $@ $< $(BACK_COMMON) flow/scripts/port_clocks.tcl flow/scripts/route_layers.tcl flow/scripts/eco.tcl -- \
 	  openroad -no_splash -no_init -threads $(BACK_ROUTE_THREADS) -exit flow/scripts/eco.tcl
 
 # Stream the layout

@@ -2,6 +2,7 @@
 
 source flow/scripts/back_common.tcl
 source flow/scripts/port_clocks.tcl
+source flow/scripts/route_layers.tcl
 set eco_dir $back_dir/eco
 file mkdir $eco_dir $back_reports $back_dir/final
 # Capacitance of each timing corner against the kit's nominal extraction, as the sign-off corners take it
@@ -115,7 +116,8 @@ open_stage $input
 # repair estimated them at the platform's nominal figures, and capture mode then still read 52 pins over their slew
 # limit and 88 over their capacitance limit on the extracted layout.
 set_corner_rc
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
+# The incremental routes below take the global route stage's headroom (see route_layers.tcl)
+set_route_layers
 set_dont_use $dont_use_cells
 foreach {corner factor} $rc_corner_factors {
     read_spef -corner $corner $eco_dir/[file rootname [file tail $input]]_$corner.spef

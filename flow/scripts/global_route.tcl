@@ -1,6 +1,7 @@
 # sift_fe global route
 
 source flow/scripts/back_common.tcl
+source flow/scripts/route_layers.tcl
 set step $::env(GRT_STEP)
 file mkdir $back_reports
 
@@ -35,36 +36,6 @@ proc require_overflow {report} {
         puts "sift_fe: global route left $overflow overflow, accepted for this pass (GRT_ACCEPT_OVERFLOW $accepted)"
     } else {
         puts "sift_fe: global route has no overflow"
-    }
-}
-
-# Layers and their headroom, set in every session that routes
-# Metal2 keeps 30% of its tracks free and Metal3 15%, because the detailed router, given the full layers, left
-# 98,692 violations after its first pass, two thirds of them on Metal2. A five-pass probe with these figures
-# left 1 overflow, as with none derated, and used 201,591 Metal2 resources against 264,028 in the full stage
-# with none derated. Derating Metal2 by half and Metal3 by 30% left 56, which 30 more passes did not clear.
-# TopMetal1 keeps half its tracks free and Metal5 15%: with both at full capacity the detailed router stalled
-# at about 1,800 violations, most of them signal against signal on TopMetal1 and Metal5 over the two macro
-# pairs that stand back to back in the upper half (run 12, G). With this derating the global routes over those
-# pairs took 207,844 um2 of TopMetal1 guides against 743,671, with no overflow (run 12, H). The floorplan now
-# lays TopMetal1 tracks at 3.28 um instead of 2.28 um, so 0.3 keeps H's capacity of about 0.22 tracks a micron.
-# In run 15 the router left 25 overflow after 50 extra iterations (36 minutes), every one of them on Metal3
-# and Metal5 in one column of routing cells at x 475 um, the mouth of the channel between u_ring_mem_2 and
-# u_ring_mem_3, at one or two tracks a cell, and it proposed a Metal3 derating of 11%. Both horizontal layers
-# now keep 10% free. TopMetal1 keeps half its tracks free again: in run 16 the detailed route was clean, but the
-# finishing stage's diodes had the router rework eight nets that cross u_grad_mem_1 and u_grad_mem_2 on TopMetal1
-# between the straps at x 1730 and 1755 um, and it left 78 shorts and spacing violations there, then 125 to 147 in
-# its second round. Over the east macro column TopMetal1 is the only upright layer for signals.
-# Clock nets route on Metal4 and above, the layers whose RC the tree stage estimates with. In run 15 the register
-# tree's trunk routed on the lower layers around the channel mouths, each stage took about 0.25 pF and 0.4 ns at
-# fast, and hold on the global routes read -2.479 ns against -0.189 ns at the tree stage, with the gates' tree
-# arriving 2.9 ns ahead of the registers' tree.
-proc set_route_layers {} {
-    global min_routing_layer max_routing_layer clock_wire_layer
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
-    set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.0 Metal5 0.10 TopMetal1 0.5}
-    dict for {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
     }
 }
 
@@ -199,7 +170,7 @@ if {$step eq "route" && ![info exists ::env(GRT_PASS)]} {
 } elseif {$step eq "repair"} {
     require_overflow $back_reports/grt_congestion.rpt
     open_back_stage $back_dir/8_1_grt.odb func 1
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
+    set_route_layers
 
     # Time on the routes
     estimate_parasitics -global_routing
