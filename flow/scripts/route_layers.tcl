@@ -24,41 +24,58 @@
 # fast, and hold on the global routes read -2.479 ns against -0.189 ns at the tree stage, with the gates' tree
 # arriving 2.9 ns ahead of the registers' tree.
 #
-# The corner where the logic strip meets the channel under u_ring_mem_2 keeps more of its tracks free. In run 37
-# the detailed router's markers gathered there in every report: 979 of 1,786 after its pass 4, 7 of the 8 it left
-# after pass 20, between x 350 and 400 um and y 1,800 and 1,890 um, 55% of them on Metal2. Its finishing stage's
-# first round then took 68 minutes there, and the ECO's first func round left 58 of its 61 violations after pass 4
-# in the same box and spent 51 minutes on pass 5. Global routing had reported no overflow: the nets that run
-# along the strip's east edge and turn into the channel, to the wrapper registers and to the macro's pins on its
-# south edge near its west end, fit the routing cells' capacity but not the tracks that the pins and the supply
-# vias leave. The box spans 35 um west and 15 um east of the macro's west edge, and 75 um south and 35 um north
-# of its south edge.
-set route_relief_macro u_ring_mem_2/u_macro
-set route_relief_box {-35 -75 15 35}
+# Two corners where the logic strip meets a channel between a macro pair keep more of their tracks free: the
+# west end of u_ring_mem_2's south edge and the west end of u_ring_mem_1's north edge, the two pin edges whose
+# channels hold the ring wrappers' registers. Global routing reported no overflow there, but the nets that run
+# along the strip's east edge and turn into the channel, to the wrapper registers and to the macros' pins near
+# their west ends, fit the routing cells' capacity and not the tracks that the pins and the supply vias leave.
+# - u_ring_mem_2: in run 37 the detailed router's markers gathered there in every report, 979 of 1,786 after its
+#   pass 4 and 7 of the 8 it left after pass 20, between x 350 and 400 um and y 1,800 and 1,890 um, 55% of them on
+#   Metal2. Its finishing stage's first round then took 68 minutes there, and the ECO's first func round left 58
+#   of its 61 violations after pass 4 in the same box and spent 51 minutes on pass 5.
+# - u_ring_mem_1: with the first box alone (run 38, stopped in its detailed route) the first corner held no marker
+#   after pass 4, and 68 of the 73 markers after pass 8 lay at the second, between x 355 and 435 um and y 2,555
+#   and 2,603 um (49 of them on Metal2), where pass 9 ran on one thread for over 15 minutes; in run 37 that corner
+#   had held 264 markers after pass 4.
+# Each box is the markers' spread with a margin, in um from the west end of the pin edge: how far it reaches
+# west, east, into the macro's side of the edge, and out into the channel.
+set route_relief_corners {
+    {u_ring_mem_2/u_macro south {35 15 35 75}}
+    {u_ring_mem_1/u_macro north {35 55 35 50}}
+}
 set route_relief_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.4 Metal5 0.4}
 
 proc set_route_layers {} {
     global min_routing_layer max_routing_layer clock_wire_layer
-    global route_relief_macro route_relief_box route_relief_adjustments
+    global route_relief_corners route_relief_adjustments
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
     set layer_adjustments {Metal2 0.3 Metal3 0.10 Metal4 0.0 Metal5 0.10 TopMetal1 0.5}
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set block [ord::get_db_block]
-    set macro [$block findInst $route_relief_macro]
-    if {$macro eq "NULL"} {
-        error "sift_fe: no macro $route_relief_macro for the routing relief"
-    }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set box [$macro getBBox]
-    set x [expr {[$box xMin] / double($dbu)}]
-    set y [expr {[$box yMin] / double($dbu)}]
-    lassign $route_relief_box west south east north
-    set region [list [expr {$x + $west}] [expr {$y + $south}] [expr {$x + $east}] [expr {$y + $north}]]
-    dict for {layer adjustment} $route_relief_adjustments {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    foreach corner $route_relief_corners {
+        lassign $corner name edge offsets
+        set macro [$block findInst $name]
+        if {$macro eq "NULL"} {
+            error "sift_fe: no macro $name for the routing relief"
+        }
+        set box [$macro getBBox]
+        set x [expr {[$box xMin] / double($dbu)}]
+        lassign $offsets west east inside outside
+        if {$edge eq "south"} {
+            set y [expr {[$box yMin] / double($dbu)}]
+            set region [list [expr {$x - $west}] [expr {$y - $outside}] [expr {$x + $east}] [expr {$y + $inside}]]
+        } elseif {$edge eq "north"} {
+            set y [expr {[$box yMax] / double($dbu)}]
+            set region [list [expr {$x - $west}] [expr {$y - $inside}] [expr {$x + $east}] [expr {$y + $outside}]]
+        } else {
+            error "sift_fe: routing relief edge $edge is neither south nor north"
+        }
+        dict for {layer adjustment} $route_relief_adjustments {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+        }
+        puts [format "sift_fe: routing relief %s on %.2f %.2f %.2f %.2f um" $route_relief_adjustments {*}$region]
     }
-    puts [format "sift_fe: routing relief %s on %.2f %.2f %.2f %.2f um" $route_relief_adjustments {*}$region]
 }
-
