@@ -95,3 +95,5 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 35_core_inside_outline,f113af2,2026-12-25,signoff,0.074,0.00,0.016,0,0,1466015,64.9,"one make signoff of f113af2 from an empty build folder (03:41 to 08:31); die held at 2079.84 x 3114.72 um, core 2050.08 x 3076.92 um from run 31's starting cell area; starting utilization 52.84% (PASS); detailed route 0 violations after 14 passes (7832 s); ECO 4 func rounds; SIGNOFF FAIL, 27 passed, failed clocks (clk port skew 0.5043 ns against 0.5 at slow in func and bist); setup_slack_ns 0.0745, hold_slack_ns 0.0156, power 103.44 mW; make checks: all pass except ir_bist (VSS 2.408% at one rail stub)"
 36_port_leaf_lift,50463fe,2026-12-25,eco,,,,,,,,"probe from run 35's finishing stage: late port leaves moved one stage up the clock tree in the capture round; estimate +0.428 ns, next extraction +0.801 ns (clk port registers at slow, was +0.507); stopped in the shift round, reverted by 6e6e39e"
 37_status_reset,4341c2e,2026-12-25,eco,-0.924,-5.15,0.030,0,0,1449022,64.1,"one make signoff of 4341c2e (RTL of 7303fec, status registers reset on their own) from an empty build folder, started 12:44:54; placed func WNS -0.462 ns (slow, ideal); starting utilization 52.83% (make utilization, PASS); global route 0 overflow, setup -0.047 ns after repair; detailed route 8 violations, finishing stage 0 after 3 rounds; figures of the ECO extraction before its first func repair; stopped in that round's routing call (pass 5 took 51 minutes on one thread, 56 violations) because sign-off could not end in the time left"
+38_route_relief,7d92319,2026-12-25,route,-0.098,-0.10,-0.030,0,73,1443522,63.9,"make signoff of 7d92319 (routing relief at u_ring_mem_2's south-west pin corner) in run 37's clone, its stages up to timing repair reused; figures of the global route after repair; detailed route 529 markers after pass 4 (run 37: 1786), none at the relieved corner, 73 after pass 8 with 68 at u_ring_mem_1's north-west corner; stopped in pass 9"
+39_route_relief,cbad1a1,2026-12-26,eco,-0.178,-0.35,-0.092,0,0,1453258,64.3,"make signoff of cbad1a1 (relief at both ring pin corners) in the same clone, from global routing; global route 0 overflow, setup -0.035 ns after repair; detailed route 0 after pass 9 (36 minutes); finishing stage 0 after 3 rounds; ECO capture, shift, func 1 routed clean; figures of the extraction before func round 2; stopped in the ECO before sign-off at the end of the session's time"

@@ -9,15 +9,26 @@ the memories' March C- BIST. The block is flat, in IHP SG13G2, with a 108 MHz co
 
 <img src="runs/35_final.png" width="240" alt="sift_fe final layout, run 35">
 
-**Status: not signed off.** The RTL at main (since 7303fec) has not been laid out to the end.
-7303fec gives the status registers and their handshake a reset of their own, so that rst_n alone
-leaves FRAME_COUNT, KP_COUNT, DROP_COUNT and ERROR_COUNT as they are until the next end-of-frame
-record (design review D22). Bench run `resets` checks it and fails on the RTL before 7303fec.
-Run 37, one `make signoff` of 4341c2e from an empty build folder, reached the ECO's first func
-round and was stopped there: its routing call spent 51 minutes on one pass, on one thread, and the
-sign-off run could not end in the time left (runs/37_status_reset.rst). Its figures up to that
-point are in the table below. The hand-off views, the integration notes and the test description
-still describe run 35's layout, of f113af2, which does not hold 7303fec's status reset.
+**Status: not signed off.** The RTL at main (since 7303fec) has been laid out into the ECO and
+has not been through the sign-off run. 7303fec gives the status registers and their handshake a
+reset of their own, so that rst_n alone leaves FRAME_COUNT, KP_COUNT, DROP_COUNT and ERROR_COUNT
+as they are until the next end-of-frame record (design review D22). Bench run `resets` checks it
+and fails on the RTL before 7303fec.
+
+Run 37, one `make signoff` of 4341c2e from an empty build folder, was stopped in the ECO's first
+func round, whose routing call stalled on one thread (runs/37_status_reset.rst). Its routing
+markers had gathered at the corner where the logic strip meets the channel under u_ring_mem_2.
+7d92319 and cbad1a1 keep more global-routing capacity free at that corner and at u_ring_mem_1's
+north-west corner, in every session that routes globally (runs/38_route_relief.rst). Run 39,
+`make signoff` of cbad1a1 that took run 37's stages up to timing repair as they were (their inputs
+had not changed), routed with 0 violations after pass 9 of the detailed route (36 minutes; run 37
+left 8 after 20 passes in 80), took 25 minutes for the finishing stage and routed its ECO's capture,
+shift and first two func rounds clean; the extraction after the second func round read setup
+-0.008 ns and hold +0.021 ns, with 2 pins over their slew limit and 8 over their capacitance
+limit left to the next round. It was stopped in the ECO at the end of this session's
+time, before the GDS, the views, the sign-off run and the project's checks; its figures are in
+the table below. The hand-off views, the integration notes and the test description still
+describe run 35's layout, of f113af2, which does not hold 7303fec's status reset.
 
 Run 35, one `make signoff` of f113af2 in a fresh clone with an empty build folder
 (runs/35_core_inside_outline.rst), is the last layout that went through sign-off. Two items missed
@@ -35,8 +46,8 @@ Every other sign-off group and every other project check passed on run 35, among
 IR on the workload and gatesim. Run 36 (probe) tried a fix of the port skew in the ECO and made it
 worse, and 6e6e39e reverts it.
 
-Open: the layout and sign-off of main's RTL, the two misses above, the placed func WNS of run 37
-(-0.462 ns against -0.46 ns), the scale-space holes at boundary contrasts (design review D3), and
+Open: the end of the layout and the sign-off of main's RTL, the two misses above, the placed
+func WNS of runs 37 and 39 (-0.462 ns against -0.46 ns), the scale-space holes at boundary contrasts (design review D3), and
 release 1.0, which waits for the design to be signed off.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7), the changes of D14 and D15 and the status reset of D22 are RTL changes after freeze, each made for a finding and listed in the review.
@@ -60,8 +71,8 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Scan chains | 16, lengths within 2%, lockup at each domain change | 16 chains of 762 to 763 flops, 3 lockup latches; scan_chains passes on run 37's finishing-stage database; scan_sim passed on run 35's final netlist and was not run on run 37 | 4341c2e, run 37 `make scan_chains`; f113af2, run 35 |
 | Macro clock lead | 1.0 ns at slow, 0.5 ns at fast | at least 2.202 ns slow, 0.975 ns fast on the final layout (`clock_offset`) | f113af2, run 35 |
 | Func setup and hold after the tree stage's repair, at sign-off's RC corners | not negative | +0.055 ns and +0.050 ns after the test modes' hold rounds | 4341c2e, run 37 |
-| Global route | no overflow | 0 overflow; after repair on the routes setup -0.047 ns, hold -0.134 ns (left to the ECO) | 4341c2e, run 37 |
-| Detailed routing | no violations | 8 after the detailed route's 20 passes, 0 after the finishing stage's 3 rounds; the ECO was stopped in its first func round | 4341c2e, run 37 |
+| Global route | no overflow | 0 overflow; after repair on the routes setup -0.035 ns, hold -0.027 ns (left to the ECO) | cbad1a1, run 39 |
+| Detailed routing | no violations | 0 after the detailed route's pass 9, 0 after the finishing stage's 3 rounds, 0 after each ECO round that ran (capture, shift, func 1 and 2); the ECO was stopped before its end | cbad1a1, run 39 |
 | Hold buffers | under 10% of cell area | hold cells 27,221 um2 (1.9%) after the ECO; hold share 3.06% on the final layout (hold and other delay cells) | f113af2, run 35 |
 | Static IR on BIST activity | 2% per rail | **miss**: VSS 2.408% (28.9 mV) at five cells on one rail stub at the logic strip's east end, 1.92% elsewhere; VDD 1.733% (20.8 mV); 309 mW under BIST | f113af2, run 35 `make checks` |
 | Routed setup and hold, every mode, slow, typical and fast | met | slack 84 of 84 items, setup_slack_ns +0.0745, hold_slack_ns +0.0156 | f113af2, run 35 |
@@ -85,8 +96,9 @@ command, which CI runs through `.ci/run`, is:
 synthesis, placement, tree stage and global route: design, bench (17 of 17 items; 54 s of
 simulation under that load, against the 40 s target), coverage and mutants, 16 model tests with 3
 listed misses, the floorplan check and the early constraint checks. The commits after 4341c2e
-change documents, run records, `runs/signoff.csv` and `signoff/pending` only. CI does not run the
-ECO.
+change documents, run records, and the global route and ECO scripts with their stamps in
+`flow/back.mk` (7d92319, cbad1a1), which CI does not run; `bash .ci/run` was not rehearsed on
+them. CI does not run the ECO.
 
 | Target | What it does |
 |---|---|
@@ -113,7 +125,9 @@ the ECO, 7 for the GDS, views and picture, and 37 minutes for the sign-off run, 
 project's checks beside it. Run 37 took 26 minutes to the global route, 83 minutes of detailed
 routing and 90 minutes for the finishing stage (three rounds), and its ECO's first func round had
 spent over 90 minutes when it was stopped, most of it in router passes that ran on one
-thread.
+thread. Run 39, from run 37's timing-repair database, took 10 minutes for the global route, 39 for
+the detailed route and 25 for the finishing stage, and its ECO's capture, shift and first func
+rounds 33 minutes.
 
 ## Documents
 
