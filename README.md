@@ -97,8 +97,9 @@ synthesis, placement, tree stage and global route: design, bench (17 of 17 items
 simulation under that load, against the 40 s target), coverage and mutants, 16 model tests with 3
 listed misses, the floorplan check and the early constraint checks. The commits after 4341c2e
 change documents, run records, and the global route and ECO scripts with their stamps in
-`flow/back.mk` (7d92319, cbad1a1), which CI does not run; `bash .ci/run` was not rehearsed on
-them. CI does not run the ECO.
+`flow/back.mk` (7d92319, cbad1a1), which CI does not run. `bash .ci/run` in a clean clone of f7d5a32 with an
+empty HOME exited 0 in about 1,480 s on an otherwise idle machine; its bench note read 65 s of
+simulation in all, over the 40 s target. CI does not run the ECO.
 
 | Target | What it does |
 |---|---|
