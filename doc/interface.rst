@@ -284,12 +284,13 @@ A commit copies them into the shadow set and makes the commit pending. The core 
 set when the next frame starts, before it processes that frame's first beat, and the commit then
 stops being pending. A frame therefore runs on one configuration, the one committed before it started.
 A commit completed at least one clk cycle before a frame's first beat is accepted is taken by
-that frame, and one completed later is not. A held first beat (an early tuser, or beats held over
-a BIST run) starts its frame when the frame or run that held it has ended, and that frame takes a
-commit completed before then.
+that frame, and one completed after that beat is accepted is not. One completed in between can be
+taken or not. A held first beat (an early tuser, or beats held over a BIST run) starts its frame
+when the frame or run that held it has ended. That frame takes a commit completed at least one clk
+cycle before then, and none completed more than two clk cycles after.
 
 The status registers are updated when a frame's end-of-frame record leaves, and reach the pclk
-domain within five pclk cycles.
+domain within one clk cycle and four pclk cycles.
 
 Resets
 ------
