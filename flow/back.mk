@@ -1,7 +1,9 @@
 # sift_fe physical flow from scan stitching to GDS
 
 BACK_BUILD := build/back
-BACK_FINAL := $(BACK_BUILD)/final
+# The ECO's result, and the hand-off database that the closing sweep writes from it
+BACK_ECO := $(BACK_BUILD)/final
+BACK_FINAL := $(BACK_BUILD)/handoff
 # Threads of run 14; the detailed router's result repeats only at the same count, and a stage's stamp holds its
 # command line, so another count builds the stage again
 BACK_THREADS ?= 8
@@ -11,7 +13,7 @@ GRT_ACCEPT_OVERFLOW ?= 0
 BACK_OPENROAD = openroad -no_splash -no_init -threads $(BACK_THREADS) -exit
 BACK_COMMON = $(FLOW_COMMON) flow/scripts/back_common.tcl
 
-.PHONY: scan-stitch cts repair global-route detail-route finish eco gds views picture back signoff signoff-run
+.PHONY: scan-stitch cts repair global-route detail-route finish eco close gds views picture back signoff signoff-run
 
 # Scan chains
 scan-stitch: $(BACK_BUILD)/5_scan.odb
@@ -65,10 +67,16 @@ $(BACK_BUILD)/10_finish.odb: $(BACK_BUILD)/9_route.odb flow-force
 	  openroad -no_splash -no_init -threads $(BACK_ROUTE_THREADS) -exit flow/scripts/finish.tcl
 
 # Last repairs on the routed layout
-eco: $(BACK_FINAL)/sift_fe.odb
-$(BACK_FINAL)/sift_fe.odb: $(BACK_BUILD)/10_finish.odb flow-force
+eco: $(BACK_ECO)/sift_fe.odb
+$(BACK_ECO)/sift_fe.odb: $(BACK_BUILD)/10_finish.odb flow-force
 	@$(FLOW_STAMP) eco $@ $< $(BACK_COMMON) flow/scripts/port_clocks.tcl flow/scripts/route_layers.tcl flow/scripts/eco.tcl -- \
 	  openroad -no_splash -no_init -threads $(BACK_ROUTE_THREADS) -exit flow/scripts/eco.tcl
+
+# A closing sweep of capture, shift and func on the ECO's result, each on a new extraction (see eco_close.tcl)
+close: $(BACK_FINAL)/sift_fe.odb
+$(BACK_FINAL)/sift_fe.odb: $(BACK_ECO)/sift_fe.odb flow-force
+	@$(FLOW_STAMP) eco_close $@ $< $(BACK_COMMON) flow/scripts/port_clocks.tcl flow/scripts/route_layers.tcl flow/scripts/eco.tcl flow/scripts/eco_close.tcl -- \
+	  openroad -no_splash -no_init -threads $(BACK_ROUTE_THREADS) -exit flow/scripts/eco_close.tcl
 
 # Stream the layout
 gds: $(BACK_FINAL)/sift_fe.gds

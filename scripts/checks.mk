@@ -6,8 +6,8 @@ CHECKS_RUN = scripts/run_check.sh
 CHECKS_BAD = scripts/expect_fail.sh
 
 # Inputs: the final database, else the latest back-end stage, unless given
-CHECKS_LATEST := $(or $(wildcard build/back/final/sift_fe.odb),$(shell ls build/back/[0-9]*_*.odb 2>/dev/null | sort -V | tail -1))
-SCAN_NETLIST ?= $(wildcard build/back/final/sift_fe.v)
+CHECKS_LATEST := $(or $(wildcard build/back/handoff/sift_fe.odb),$(shell ls build/back/[0-9]*_*.odb 2>/dev/null | sort -V | tail -1))
+SCAN_NETLIST ?= $(wildcard build/back/handoff/sift_fe.v)
 SCAN_ODB ?= $(CHECKS_LATEST)
 SCAN_SOURCE = $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(SCAN_ODB))
 CHAIN_ODB ?= $(CHECKS_LATEST)
@@ -15,7 +15,7 @@ HOLD_ODB ?= $(CHECKS_LATEST)
 UTIL_ODB ?= build/flow/4_place.odb
 CLOCK_ODB ?= $(CHECKS_LATEST)
 IR_ODB ?= $(CHECKS_LATEST)
-PIN_DEF ?= build/back/final/sift_fe.def
+PIN_DEF ?= build/back/handoff/sift_fe.def
 PORT_MODES ?= func bist shift capture
 PORT_CORNERS ?= slow fast
 PORT_OPENROAD = openroad -no_splash -no_init -threads 2 -exit
@@ -122,5 +122,5 @@ port_timing-bad:
 	$(CHECKS_RUN) port_timing 1800 $(CHECKS_BUILD)/port_timing_layout_func_slow.log \
 	  env PORT_STEP=block PORT_MODE=func PORT_CORNER=slow $(PORT_OPENROAD) scripts/port_timing.tcl
 	$(CHECKS_BAD) port_timing "MISS .* slack .* on the view, .* on the layout" 600 $(CHECKS_BUILD)/port_timing_bad.log \
-	  env PORT_STEP=view PORT_MODE=func PORT_CORNER=slow PORT_LIB=build/back/final/views/sift_fe_func_fast.lib \
+	  env PORT_STEP=view PORT_MODE=func PORT_CORNER=slow PORT_LIB=build/back/handoff/views/sift_fe_func_fast.lib \
 	  $(PORT_OPENROAD) scripts/port_timing.tcl

@@ -10,7 +10,7 @@ set step [expr {[info exists ::env(PORT_STEP)] ? $::env(PORT_STEP) : ""}]
 if {$mode ni {func bist shift capture} || $corner ni {slow fast} || $step ni {block view}} {
     check_stop "set PORT_MODE (func, bist, shift, capture), PORT_CORNER (slow, fast) and PORT_STEP (block, view)"
 }
-set views_dir [expr {[info exists ::env(PORT_VIEWS)] ? $::env(PORT_VIEWS) : "build/back/final/views"}]
+set views_dir [expr {[info exists ::env(PORT_VIEWS)] ? $::env(PORT_VIEWS) : "build/back/handoff/views"}]
 set work_dir build/checks/port_timing
 file mkdir $work_dir
 set block_slacks $work_dir/block_${mode}_${corner}.txt
@@ -49,7 +49,7 @@ proc port_slacks {} {
 
 if {$step eq "block"} {
     # Time the extracted layout with the flow's constraints
-    set odb [check_input PORT_ODB build/back/final/sift_fe.odb]
+    set odb [check_input PORT_ODB build/back/handoff/sift_fe.odb]
     set spef [check_input PORT_SPEF $views_dir/sift_fe_$corner.spef]
     check_open $odb $corner
     check_say "reading $spef"

@@ -1,7 +1,7 @@
 # Test description tables
 
-TEST_NETLIST ?= build/back/final/sift_fe.v
-TEST_DEF ?= build/back/final/sift_fe.def
+TEST_NETLIST ?= build/back/handoff/sift_fe.v
+TEST_DEF ?= build/back/handoff/sift_fe.def
 TEST_LAYOUT ?= the final layout
 TEST_DOC ?= doc/test_description.rst
 TEST_BUILD := build/test_tables

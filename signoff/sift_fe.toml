@@ -5,9 +5,9 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/back/final/sift_fe.odb"
-def = "build/back/final/sift_fe.def"
-gds = "build/back/final/sift_fe.gds"
+odb = "build/back/handoff/sift_fe.odb"
+def = "build/back/handoff/sift_fe.def"
+gds = "build/back/handoff/sift_fe.gds"
 
 # Each rail is fed at its six TopMetal1 pins, three on the north edge and three on the south edge, where the
 # chip's TopMetal2 straps land. The points are the pins' centres, as the power grid stage prints them; they move

@@ -1,8 +1,8 @@
 # sift_fe hand-off views
 
 source flow/settings.tcl
-set final_odb build/back/final/sift_fe.odb
-set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/back/final/views"}]
+set final_odb build/back/handoff/sift_fe.odb
+set views_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/back/handoff/views"}]
 file mkdir $views_dir
 set step $::env(VIEW_STEP)
 # Capacitance of each timing corner against the kit's nominal extraction, as the flow's ECO and sign-off take it
