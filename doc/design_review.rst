@@ -450,10 +450,13 @@ Implementation findings
        five cells on the last 15 um of one VSS rail at the logic strip's east end, where two
        ``sg13g2_buf_8`` clock buffers were placed beyond the rail's last via stack.
      - medium
-     - None yet. Run 36 (probe) moved the late leaves one stage up the tree in the ECO, which the
+     - None made. Run 36 (probe) moved the late leaves one stage up the tree in the ECO, which the
        round's estimate put at +0.428 ns and its extraction at +0.801 ns, so 6e6e39e reverts it.
-     - Run 35's sign-off (clocks 42 of 44) and ``make checks`` (ir_bist). Open (pending rows
-       sift_fe:clocks and ir_bist)
+       The layout of runs 40 and 42 (run 37's placement and tree) passes both items on the same
+       core.
+     - Run 42's sign-off (clocks 44 of 44) and ``make checks`` (ir_bist VSS 1.893%, VDD 1.868%;
+       clock_offset's clk port registers within +0.367 ns at slow); the pending rows were dropped
+       in 6c83d9f. Closed
    * - D22
      - A pulse of rst_n alone after an odd number of frames cleared FRAME_COUNT, KP_COUNT,
        DROP_COUNT and ERROR_COUNT. rst_n reset the status toggle with the status words, and when
@@ -465,8 +468,23 @@ Implementation findings
        record writes the counts since rst_n. The other crossings (commit request and acknowledge,
        BIST start and done) are levels whose reset starts nothing on the other side.
      - Bench run ``resets`` (status registers across rst_n alone after one and two frames, and
-       during a status update), which fails on the earlier RTL. Open until a layout of 7303fec
-       is signed off (run 37 was stopped in its ECO)
+       during a status update), which fails on the earlier RTL. Run 42, the layout of main's RTL:
+       SIGNOFF PASS. Closed
+   * - D23
+     - Run 40's sign-off failed hold in shift and capture at -0.0022 ns (u_grad_mem_5's din_q[5]
+       to rdata[5]) and one pin at 300.4 fF against 300 fF (place23193/X) in every mode. The ECO
+       repairs capture and shift before its func rounds, which then size and buffer around those
+       paths, and its last func round is not timed again. The ECO's counts
+       (``sta::max_capacitance_violation_count``, ``report_check_types -violators``) passed the
+       pin, which ``report_check_types -verbose`` in the same session put at -0.0004 pF of slack.
+     - medium
+     - c9c2ed2: a closing stage after the ECO sweeps capture, shift and func on new extractions
+       until no mode needs repair (at most three sweeps). 7cdfd5a: it then sizes up each driver
+       over a capacitance or slew limit by the verbose report's slack, and checks the result on
+       a new extraction. The hand-off database moves to ``build/back/handoff``.
+     - Run 41 (closing sweep: capture hold repaired in sweep 1, nothing in sweep 2) and run 42
+       (place23193 sized to ``sg13g2_buf_2``; sign-off electrical 37 of 37, slack 84 of 84).
+       Closed
 
 Review of the changed clocking and kernels
 ------------------------------------------

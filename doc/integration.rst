@@ -7,11 +7,10 @@ records on an AXI4-Stream output and is configured over APB3. This guide tells y
 needs from the chip around it and what the hand-off views contain. The ports and registers are
 described in *SIFT front end interface*, the scan and BIST procedures in *Test description*.
 
-Figures marked *run 35* were measured on the final layout of run 35 (one ``make signoff`` of
-f113af2 from an empty build folder; run record *Core derived inside the held outline, one clean
-make signoff*), from its hand-off views, its ``make checks`` and its sign-off run. That layout
-predates the status registers' own reset of section Resets (commit 7303fec), and no layout of the
-present RTL has been finished, so the hand-off views are of f113af2.
+Figures marked *run 42* were measured on the final layout of run 42 (``make signoff`` of 7cdfd5a,
+which holds the status registers' own reset of section Resets; run record *The status reset's
+layout: ECO, closing sweep and sign-off*), from its hand-off views, its ``make checks`` and its
+sign-off run.
 Every other figure is a requirement of *SIFT front end specification*.
 
 Outline and orientation
@@ -49,7 +48,7 @@ Pins
      - Layer
      - Pins
      - Order
-     - Pitch (run 35)
+     - Pitch (run 42)
    * - West
      - Metal3
      - 184
@@ -77,7 +76,7 @@ centres are the same on both edges.
    :header-rows: 1
 
    * - Rail
-     - Pin centres, x (um, run 35)
+     - Pin centres, x (um, run 42)
      - Pin centres, y (um)
    * - VDD
      - 340.33, 1015.33, 1727.68
@@ -110,19 +109,19 @@ Each clock can run at any frequency up to its rated one, in any ratio to the oth
    * - Clock
      - func and bist
      - shift and capture
-     - Pin capacitance, slow (run 35)
+     - Pin capacitance, slow (run 42)
    * - clk
      - 9.26 ns (108 MHz)
      - 40 ns
-     - 0.538 pF
+     - 0.523 pF
    * - pclk
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.054 pF
+     - 0.052 pF
    * - tck
      - 50 ns (20 MHz)
      - 40 ns
-     - 0.070 pF
+     - 0.040 pF
 
 Each clock's source must provide:
 
@@ -146,25 +145,25 @@ hold as their clock tree paths.
      - Mean, fast
      - Range, fast
    * - clk
-     - 4.28 ns
-     - 1.71 to 5.13 ns
-     - 1.98 ns
-     - 0.86 to 2.18 ns
+     - 3.71 ns
+     - 1.62 to 4.58 ns
+     - 1.69 ns
+     - 0.80 to 2.14 ns
    * - pclk
-     - 3.59 ns
-     - 3.39 to 3.54 ns
-     - 1.50 ns
-     - 1.40 to 1.48 ns
+     - 3.28 ns
+     - 3.23 to 3.39 ns
+     - 1.36 ns
+     - 1.33 to 1.41 ns
    * - tck
-     - 4.47 ns
-     - 4.21 to 4.54 ns
-     - 1.96 ns
-     - 1.84 to 1.95 ns
+     - 3.87 ns
+     - 3.76 to 4.07 ns
+     - 1.70 ns
+     - 1.64 to 1.79 ns
 
-These are run 35 figures from the views, the same in all four modes, the mean written into each
+These are run 42 figures from the views, the same in all four modes, the mean written into each
 hand-off SDC and the range taken from the Liberty views' clock tree paths. The mean is the
 arrival at the register nearest the mean, read with the constraints' 5% late derate, and the
-tree paths carry no derate, so pclk's mean lies above its range. The clk range is wide because the SRAM macros'
+tree paths carry no derate. The clk range is wide because the SRAM macros'
 clock pins take the clock ahead of the register leaves by design, at least 1.0 ns at the slow
 corner and 0.5 ns at the fast corner, which gives the macros' read path more time and covers their
 input hold. This lead is internal to the block and needs nothing from you, but note that the clk
@@ -264,10 +263,10 @@ together, and in capture each cycle pulses only one of them.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into ``build/back/final/views``. To write
+``make views`` writes the views from the final database into ``build/back/handoff/views``. To write
 them from an existing final layout without rebuilding it, name the database as old:
-``make -o build/back/final/sift_fe.odb views``. The GDS (``sift_fe.gds``) and the DEF stand beside
-the views in ``build/back/final``.
+``make -o build/back/handoff/sift_fe.odb views``. The GDS (``sift_fe.gds``) and the DEF stand beside
+the views in ``build/back/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +327,7 @@ input arcs lack. The 0.05 ns covers the view's table interpolation and the port 
 view lumps into a pin capacitance. Ports held by case analysis and the two bounded resets are left
 out.
 
-On run 35's final layout (``make checks`` in its ``make signoff``) every mode passed at both
+On run 42's final layout (``make checks`` in its ``make signoff``) every mode passed at both
 corners, with 408 port checks each. The figures are the view's slack less the layout's with
 derates, over all compared ports. They were the same in all four modes.
 
@@ -342,21 +341,21 @@ derates, over all compared ports. They were the same in all four modes.
      - Output hold
      - Share of the derates on the layout, inputs
    * - slow
-     - +0.233 to +0.495 ns
-     - +0.195 to +0.342 ns
-     - -0.002 to +0.002 ns
-     - -0.002 to +0.001 ns
-     - up to 0.689 ns (setup) and 0.565 ns (hold)
+     - +0.223 to +0.455 ns
+     - +0.175 to +0.323 ns
+     - -0.002 to +0.003 ns
+     - -0.003 to +0.002 ns
+     - up to 0.622 ns (setup) and 0.527 ns (hold)
    * - fast
-     - +0.094 to +0.200 ns
-     - +0.081 to +0.146 ns
+     - +0.084 to +0.179 ns
+     - +0.072 to +0.137 ns
      - 0 to +0.001 ns
      - -0.001 to 0 ns
-     - up to 0.287 ns (setup) and 0.245 ns (hold)
+     - up to 0.258 ns (setup) and 0.226 ns (hold)
 
-The outputs agree to 2 ps. The inputs read better on the view by most of the derates' share,
+The outputs agree to 3 ps. The inputs read better on the view by most of the derates' share,
 because its setup and hold arcs carry no on-chip variation. Keep that margin on paths into the
-block (0.50 ns of setup and 0.35 ns of hold at slow, 0.20 ns and 0.15 ns at fast), or time them
+block (0.46 ns of setup and 0.33 ns of hold at slow, 0.18 ns and 0.14 ns at fast), or time them
 flat. A view of the wrong corner fails the check. With the fast func view against the slow layout
 (``make port_timing-bad`` on run 31's final layout), apb_pready read 11.383 ns of setup slack on
 the view against 8.433 ns on the layout, and apb_penable 2.158 ns of hold slack against 0.531 ns.
@@ -374,8 +373,8 @@ What was not checked
   ``check_antennas`` on the chip can pass nets that break the rule in the merged GDS.
 * The GDS against the abstract, beyond the pin and obstruction checks above.
 * The insertion delays of the Clocks section against the sign-off command's own figure. Sign-off of
-  run 35 puts clk's mean arrival at 4.616 ns at slow (clock_latency_ns), where the hand-off SDC
-  writes 4.28 ns. ``make port_timing`` shows that each view with its SDC gives the layout's port
+  run 42 puts clk's mean arrival at 4.263 ns at slow (clock_latency_ns), where the hand-off SDC
+  writes 3.71 ns. ``make port_timing`` shows that each view with its SDC gives the layout's port
   slacks within 0.05 ns, but how the views step forms its figure was not traced against the
   register set that sign-off averages.
 
@@ -387,7 +386,7 @@ west to east. Centres are in um from the block's origin.
 
 .. Pin table begin
 
-This table is generated by ``scripts/pin_table.py`` from the DEF of run 35's final layout.
+This table is generated by ``scripts/pin_table.py`` from the DEF of run 42's final layout.
 
 ==============  =========  =====  ======  ===============  =====
 Pin             Direction  Edge   Layer   Centre (um)      Order

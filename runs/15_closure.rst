@@ -141,7 +141,7 @@ global route and touching one pin of each, stopped OpenROAD with a segmentation 
 second global route with the clock nets held back in their turn kept the clocks' guides and read
 setup -2.663 ns (TNS -90 ns) and hold -0.133 ns before repair, but the estimator then warned of
 missing routes to more than 1,000 pins, so those figures are not complete, and that pass does
-not see the clocks' tracks as used (scripts and logs in /var/cache/sift_fe/exp15, outside the
+not see the clocks' tracks as used (its scripts and logs were kept outside the
 repository).
 
 Clock nets routed first (15e)

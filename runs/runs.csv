@@ -97,3 +97,6 @@ run,commit,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,
 37_status_reset,4341c2e,2026-12-25,eco,-0.924,-5.15,0.030,0,0,1449022,64.1,"one make signoff of 4341c2e (RTL of 7303fec, status registers reset on their own) from an empty build folder, started 12:44:54; placed func WNS -0.462 ns (slow, ideal); starting utilization 52.83% (make utilization, PASS); global route 0 overflow, setup -0.047 ns after repair; detailed route 8 violations, finishing stage 0 after 3 rounds; figures of the ECO extraction before its first func repair; stopped in that round's routing call (pass 5 took 51 minutes on one thread, 56 violations) because sign-off could not end in the time left"
 38_route_relief,7d92319,2026-12-25,route,-0.098,-0.10,-0.030,0,73,1443522,63.9,"make signoff of 7d92319 (routing relief at u_ring_mem_2's south-west pin corner) in run 37's clone, its stages up to timing repair reused; figures of the global route after repair; detailed route 529 markers after pass 4 (run 37: 1786), none at the relieved corner, 73 after pass 8 with 68 at u_ring_mem_1's north-west corner; stopped in pass 9"
 39_route_relief,cbad1a1,2026-12-26,eco,-0.178,-0.35,-0.092,0,0,1453258,64.3,"make signoff of cbad1a1 (relief at both ring pin corners) in the same clone, from global routing; global route 0 overflow, setup -0.035 ns after repair; detailed route 0 after pass 9 (36 minutes); finishing stage 0 after 3 rounds; ECO capture, shift, func 1 routed clean; figures of the extraction before func round 2; stopped in the ECO before sign-off at the end of the session's time"
+40_eco_views_signoff,fd6753b,2026-12-26,signoff,0.0415,0.00,-0.0022,0,0,1454755,64.4,"make signoff of fd6753b in the clone of runs 37 to 39, every stage to the finishing stage kept by its stamp; ECO capture, shift and 5 func rounds, all routed clean; sign-off FAIL: hold -0.0022 ns in shift and capture at fast (u_grad_mem_5 din_q[5] to rdata[5]), place23193/X 300.4 fF against 300 fF in each mode, and the clocks pending row with no miss under it; clk port skew and ir_bist (VSS 1.893%) pass; figures of sign-off"
+41_eco_close,c9c2ed2,2026-12-26,close,0.041,0.00,0.028,0,0,1454822,64.4,"make signoff of c9c2ed2 (closing sweep of capture, shift and func after the ECO) in the same clone; sweep 1 repaired capture hold (-0.002 ns), sweep 2 needed no repair; figures of the closing sweep's last extraction (func setup, shift hold); stopped at the start of sign-off because the func step counted 0 pins over a limit where report_check_types -verbose read place23193/X at 300.4 fF"
+42_eco_close_limits,7cdfd5a,2026-12-26,signoff,0.0415,0.00,0.0278,0,0,1454822,64.4,"make signoff of 7cdfd5a in the same clone, every stage to the ECO kept; closing stage: sweep 1 repaired capture hold (-0.002 ns), sweep 2 needed no repair, limits step sized place23193 to sg13g2_buf_2 and rerouted with 0 violations; SIGNOFF PASS (28 groups); make checks all pass (ir_bist VSS 1.893%); figures of sign-off, cell area of the closing sweep before the sizing"
