@@ -181,7 +181,9 @@ Noticed and left alone
 - The ECO's own repair steps still count violations with ``sta::max_capacitance_violation_count``
   and ``report_check_types -violators``, and ``size_overloaded_drivers`` in
   ``flow/scripts/back_common.tcl`` lists drivers with the latter. The closing stage catches what
-  they pass; changing them would build every back-end stage again.
+  they pass; changing them would build every back-end stage again. For the same reason the
+  limits step repeats ``eco.tcl``'s lines that lock the other cells, legalize and route
+  (``duplicates`` lists the pair).
 - The ECO's result stays in ``build/back/final`` and the hand-off moved to
   ``build/back/handoff``, so that the ECO's stamp held.
 - The limits step's sizing is not followed by a timing sweep; sign-off's slack group passed on

@@ -34,7 +34,7 @@ The two misses of run 35 (clk port skew 0.5043 ns, BIST IR drop 2.408%) pass on 
 (design review D21), and `signoff/pending` is empty.
 
 Open: the placed func WNS of run 37's placement, which run 42 reuses (-0.462 ns against
--0.46 ns), the bench's 60 s of simulation against 40 s, the scale-space holes at boundary contrasts
+-0.46 ns), the bench's 57 to 71 s of simulation against 40 s, the scale-space holes at boundary contrasts
 (design review D3), and release 1.0 (`signoff run --release`), which has not been run.
 
 RTL freeze was declared at commit 3883835. The clock gates and setup fixes of run 15 (design review D6, D7), the changes of D14 and D15 and the status reset of D22 are RTL changes after freeze, each made for a finding and listed in the review.
@@ -48,7 +48,7 @@ Figures come from the run named in each row; the run records are in `runs/`.
 | Frame time, workload frame at the design density, pixels every cycle | under 1,450,000 cycles | 1.38179e+06 cycles (bench_frame_cycles in run 42's sign-off record, `runs/signoff.csv`) | 7cdfd5a, run 42 |
 | Sensor-paced frame | under 1,800,000 cycles | 1.55386e+06 cycles (bench_sensor_frame_cycles in the same record) | 7cdfd5a, run 42 |
 | BIST, start to done | under 12,000 cycles | 10,443 cycles (bench_bist_cycles; one poll is 27 cycles) | 7cdfd5a, run 42 |
-| Bench runs | all pass, under 40 s together | **miss**: 17 of 17 bench items pass; their runs took 57 s in all in run 42's sign-off (beside `make checks`) and 60 s in the CI rehearsal of c9c2ed2 (beside run 41), over the 40 s target; 35.4 s on a quiet machine in run 35's sign-off (f113af2) | 7cdfd5a, run 42; c9c2ed2, CI rehearsal |
+| Bench runs | all pass, under 40 s together | **miss**: 17 of 17 bench items pass; their runs took 57 s in all in run 42's sign-off (beside `make checks`) and 60 s in the CI rehearsal of c9c2ed2 (beside run 41) and 71 s in that of 2536c80, over the 40 s target; 35.4 s on a quiet machine in run 35's sign-off (f113af2) | 7cdfd5a, run 42; c9c2ed2 and 2536c80, CI rehearsals |
 | Coverage | 90% of lines and branches | 99.43% lines, 98.60% branches (sign-off coverage in `make function`) | 4341c2e, CI rehearsal |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 (96.7%), 18 of 20 (90%) in control logic; the survivors change no output, as the verification document traces | 4341c2e, CI rehearsal |
 | Model tests | pass | 16 pass; 3 listed misses (blobs in two octaves, the workload's octave-1 band, blobs at two level ties) | a4e1d88, `make model-test` |
@@ -79,12 +79,10 @@ command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`bash .ci/run` in a clean clone of c9c2ed2 with an empty HOME exited 0 in 1,892 s, at nice 10
-beside run 41: design, bench (17 of 17 items; 60 s of simulation under that load, against the
-40 s target), coverage and mutants, 16 model tests with 3 listed misses, the floorplan check and
-the early constraint checks. The commits after c9c2ed2 change the closing stage
-(`flow/scripts/eco_close.tcl`), which CI does not run, `signoff/pending`, documents and run
-records. CI does not run the back end.
+`bash .ci/run` in a clean clone of 2536c80 with an empty HOME exited 0 in 1,536 s on an otherwise
+idle machine: design, bench (17 of 17 items; 71 s of simulation, against the 40 s target),
+coverage and mutants, 16 model tests with 3 listed misses, the floorplan check and the early
+constraint checks. The commit after 2536c80 changes this paragraph and one run record. CI does not run the back end.
 
 | Target | What it does |
 |---|---|
